@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each finding below comes with
+the case that fails, and the plan was fixed before the RTL was written. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Generators and reads that start on one count leave the previous pass's
+       chips in each lane's window, so tap ``k`` takes ``k`` wrong products in
+       the first millisecond and a pass depends on the satellite before it
+     - serious
+     - Each generator is loaded with the state for sample ``-TAPS`` and runs
+       ``TAPS/2`` fill cycles before the first read, inside the previous
+       pass's last bubble. Generators and carrier NCOs advance only with
+       samples and fill cycles
+     - bench ``test=passes`` (a different PRN and code phase in every lane of
+       two consecutive passes, bit for bit against the model)
+   * - DR-2
+     - Two replica chips a cycle would step the code twice a cycle against one
+       chip of signal; a generator that steps at most once drops a chip when
+       the code rate is above nominal
+     - minor
+     - Two replica samples a cycle from a 32-bit NCO of about half a chip a
+       sample, so G1 and G2 step 0, 1 or 2 times a cycle; window of
+       ``TAPS + 1`` samples
+     - bench ``test=passes`` (code rates above and below nominal, with double
+       steps), against the model
+   * - DR-3
+     - A noise mean that left out only the overall best cell and its
+       neighbours took a strong signal's Doppler sidelobes in the other bins,
+       and read 58% high at a signal 20 times the noise
+     - minor
+     - Each lane's own best and its two neighbours are left out, and the sum
+       is divided by ``BINS * (TAPS - 3)``
+     - bench ``test=bins`` (a strong signal in the middle of a bin), against
+       the model
+   * - DR-4
+     - A synchronous reset does not reach flops behind a clock gate that its
+       reset closed, nor any flop with the clock stopped, and ``res_tvalid``
+       can show 1 to the DMA during a core reset
+     - serious
+     - Reset synchronizers assert at once through their clear, gates are held
+       open during their domain's reset, and port-facing handshake outputs
+       are ANDed with the synchronized reset
+     - bench ``test=core_reset`` (``core_rst_n`` low with ``core_clk``
+       stopped); gate-level runs from random starts and all ones in sign-off
+   * - DR-5
+     - An fe reset in the middle of a word drops about eight samples that the
+       core cannot see, so every code phase jumps at 5 ms and the results
+       stream as valid
+     - serious
+     - The fe reset state reaches the core, the capture aborts with a sticky
+       error, and the snapshot's packets carry the invalid flag
+     - bench ``test=fe_reset``
+   * - DR-6
+     - The ring node takes descriptor writes and a start while the core is in
+       reset, and either drops them or overwrites a pending request
+     - serious
+     - The core reset state reaches the ring domain. The node refuses
+       descriptor, command and core-status accesses while the core is in
+       reset or an access is pending, and flags each refusal
+     - bench ``test=core_reset`` (writes in the last cycle of a core reset,
+       in the first cycle after it, and while one is pending)
+   * - DR-7
+     - A core reset in mid-packet with ``res_tready`` low drops ``res_tvalid``
+       without ``res_tlast``, and the DMA appends the next packet to the cut
+       one
+     - serious
+     - Every packet starts with a header of type, beat count and sequence
+       number. The integration notes require the DMA's stream receiver to be
+       reset with ``core_rst_n``
+     - bench ``test=core_reset`` (reset in mid-packet, then a whole stream)
+   * - DR-8
+     - A ring reset that starts or ends inside a frame makes data bytes read as
+       a header, here or at the next node
+     - serious
+     - The frame bit is a level over a fixed eight-byte frame. The node acts
+       on whole frames only, waits for the frame bit low after its reset, and
+       holds ``ring_out_frame`` low in reset
+     - bench ``test=ring_reset`` (reset asserted and released at every byte
+       position)
+   * - DR-9
+     - In ``shift`` the 24 ns north budget against a 10 ns ``fe_clk`` gives
+       −14 ns at the sample input flops, whose scan D pin keeps its setup
+       check
+     - serious
+     - Functional port budgets are bound to ``func``. In ``shift`` the
+       functional ports get tester budgets against the 100 MHz clocks
+     - sign-off timing of ``shift`` at SS and FF with every port constrained
+       (first full sign-off run)
+   * - DR-10
+     - A 112-bit descriptor slot cannot hold a 32-bit code phase and a 32-bit
+       rate beside the other fields
+     - minor
+     - 107 bits are used: a 10-bit code phase fraction and a 16-bit rate
+       offset
+     - slot table in *Interface specification*; every bench run loads
+       descriptors and is compared with the model
+   * - DR-11
+     - Output registers that take their load enable from a registered
+       ``res_tready`` duplicate beats at full rate
+     - minor
+     - ``res_tready`` drives the output and skid enables in the same cycle,
+       and those registers are placed near the pins
+     - bench ``test=backpressure``; placed timing of the ``res_tready`` paths
+   * - DR-12
+     - 48 um lane slices need an outline of about 498 um, more than 50%
+       utilization gives with realistic cell areas
+     - minor
+     - The centre column is sized from its RAM row (at least 120 um) and the
+       lanes share the rest
+     - the floorplan script derives the slices from the outline, and the
+       floorplan check reads them back
+   * - DR-13
+     - Hold buffers on about 1,000 RAM input pins and the generators' own
+       registers were missing from the cell estimate, which comes to about
+       55,900 cells at 32 taps
+     - minor
+     - Estimate corrected to 19,000 + 8 × 144 × ``TAPS``. The first synthesis
+       counts the cells and sets ``TAPS``
+     - first synthesis run record (cells by unit, and ``TAPS`` chosen)

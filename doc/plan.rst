@@ -1,0 +1,356 @@
+Mathura-ACQ acquisition engine: plan
+=====================================
+
+The engine takes a 10 ms snapshot of 2-bit I/Q samples from the RF front end,
+then searches it for up to 16 satellites in up to eight 250 Hz Doppler bins
+each, with ``TAPS`` half-chip code taps around each satellite's assisted code
+phase. It reports the best and second peak of each satellite against a
+noise-referenced threshold, runs a time search that ties the measured code
+phases to the assisted predictions, and streams the results to the navigation
+processor. The behaviour at the ports is specified in *Interface
+specification*. This document is the specification of the implementation: its
+units, pipeline, clocking, budgets and floorplan.
+
+The design is one flat level, ``acq_top``, on ASAP7 at 1.0 GHz.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - clock
+     - job
+   * - ``acq_capture``
+     - 1
+     - fe_clk, core_clk
+     - packs 16 samples a word, hands each word to core_clk, writes the five
+       capture RAMs in order, and passes the broadcast's reads to them when idle
+   * - ``acq_sample_bcast``
+     - 1
+     - core_clk
+     - reads one capture word every 8 cycles and sends one sample pair a cycle,
+       with valid and millisecond marks, east and west to the lanes
+   * - ``acq_code_gen``
+     - 8
+     - core_clk, gated
+     - G1/G2 registers and a 32-bit code NCO, two replica chips a cycle
+   * - ``acq_replica_xbar``
+     - 1
+     - core_clk
+     - any generator to any lane, pipelined like the samples
+   * - ``acq_lane``
+     - 8
+     - core_clk, gated
+     - carrier NCO and wipeoff, ``TAPS`` tap accumulators, dump, magnitude, lane
+       RAM read-modify-write, peak finder
+   * - ``acq_pass_seq``
+     - 1
+     - core_clk
+     - command decoding, pass plan, descriptor prefetch and arbitration, one
+       start count for reads and generators, bubbles, map readout, hand-off to
+       detection and time search
+   * - ``acq_detect``
+     - 1
+     - core_clk
+     - combines the lanes of each satellite, tests the threshold, writes the
+       satellite packets and the time search table
+   * - ``acq_time_search``
+     - 1
+     - core_clk, gated
+     - time by offset grid, 16 residual units, one candidate a cycle
+   * - ``acq_ring_node``
+     - 1
+     - ring_clk, core_clk
+     - ring frames and registers, command and descriptor handshakes to core_clk,
+       status synchronizers
+   * - ``acq_results``
+     - 1
+     - core_clk
+     - merges the packet sources, registered outputs with a skid buffer
+
+Wrappers hold every macro, clock gate and synchronizer: ``acq_ram_256x64``,
+``acq_ram_64x28``, ``acq_clock_gate``, ``acq_sync`` and ``acq_reset_sync``.
+
+Wrappers
+~~~~~~~~
+
+- ``acq_ram_256x64`` and ``acq_ram_64x28`` hold the macro (``u_macro``) and a
+  register on its output. A read issued in cycle ``c`` (``ce`` high, ``we``
+  low) shows on ``rdata`` from cycle ``c+2`` until the next read's data
+  replaces it. A write issued in cycle ``c`` is seen by a read issued in cycle
+  ``c+1``.
+- ``acq_clock_gate`` is the kit's ICG cell. Its test enable is ``scan_en``.
+  Each user holds its gate open while its domain is in reset.
+- ``acq_sync`` is a two-flop synchronizer without reset, one per bit.
+- ``acq_reset_sync`` asserts its output at once through the flops' clear and
+  releases it after two edges of its clock.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reset
+     - units
+   * - ``core_clk``
+     - 1.0 ns
+     - ``core_rst_n``
+     - everything but the parts below
+   * - ``fe_clk``
+     - 61.094 ns
+     - ``fe_rst_n``
+     - sample packing of ``acq_capture``
+   * - ``ring_clk``
+     - 10.0 ns
+     - ``ring_rst_n``
+     - frame and register side of ``acq_ring_node``
+
+Each reset goes through its own ``acq_reset_sync`` in the top. Control flops
+use the synchronized reset synchronously. Datapath registers have no reset and
+are cleared by the sequencer where it matters. Port-facing handshake outputs
+(``res_tvalid``, ``ring_out_frame``, and the request and acknowledge of each
+crossing) are ANDed with the synchronized reset, so they drop at the assertion
+even with the clock stopped.
+
+Each domain's reset state reaches the other two through ``acq_sync``:
+
+- The fe reset state reaches the core (``acq_capture``), which aborts a capture.
+- The core reset state reaches the fe side (capture stops) and the ring side
+  (the node refuses busy accesses and aborts its handshakes).
+- The ring reset state needs no crossing: the ring side's request lines drop
+  with its reset, and the core side then ends its half of the handshake.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - data
+     - scheme
+   * - fe_clk
+     - core_clk
+     - 64-bit capture word
+     - holding register, four-phase request and acknowledge
+   * - core_clk
+     - fe_clk
+     - capture running, core in reset
+     - synchronizers
+   * - ring_clk
+     - core_clk
+     - command code and configuration (130 bits)
+     - held by the ring node, four-phase request and acknowledge
+   * - ring_clk
+     - core_clk
+     - descriptor access (address, write data, direction)
+     - held by the ring node, four-phase request and acknowledge
+   * - core_clk
+     - ring_clk
+     - descriptor read data
+     - held by the core side until the request drops
+   * - core_clk
+     - ring_clk
+     - ``STATUS`` bits, core in reset
+     - synchronizers
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+1.0 ns, and the registers of each crossing are placed next to each other.
+
+Pipeline
+--------
+
+The sequencer issues one sample pair a cycle (a step). Sample pair ``n``
+issued in cycle ``c`` reaches every lane's input register in cycle ``c+5``,
+together with the replica chips of samples ``2n`` and ``2n+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - samples
+     - replica
+   * - ``c``
+     - step; capture RAM read issued when ``n % 8 == 0``
+     - step; generators advance two samples
+   * - ``c+1``
+     - RAM macro output
+     - generator output register
+   * - ``c+2``
+     - RAM output register (wrapper); pair selected by ``n % 8``
+     - crossbar register
+   * - ``c+3``
+     - broadcast stage 1 (east and west copies)
+     - broadcast stage 1
+   * - ``c+4``
+     - broadcast stage 2 (east and west copies)
+     - broadcast stage 2
+   * - ``c+5``
+     - lane input register
+     - lane input register
+
+Each broadcast stage covers up to 240 um. The marks that go with a pair
+(first pair of a pass, last pair of a millisecond, millisecond index, pass and
+map) take the sample path.
+
+Before the first step of a pass the sequencer loads the generators from their
+shadow registers and runs ``TAPS/2`` fill cycles, in which the generators
+advance and the lanes shift the chips into their windows but no sample flows.
+The fill of one pass lies inside the last dump bubble of the pass before. The
+lane window holds ``TAPS + 1`` chips. Generators and carrier NCOs advance only
+with steps and fill cycles, so they hold through every bubble.
+
+After the last pair of each millisecond the sequencer leaves a bubble of
+``TAPS/2 + 4`` cycles. The lane shifts its accumulators out two taps a cycle
+into two magnitude units and clears them behind. The lane RAM's
+read-modify-write issues reads on even and writes on odd cycles, one word of
+four taps every two cycles. During the tenth millisecond's write-back the peak
+finder watches the write data, so no read-back is needed.
+
+Lane RAM map: address ``{map, pass[3:0], word[2:0]}``, where ``map`` is bit 0 of
+the snapshot sequence number.
+
+Pass sequencing
+~~~~~~~~~~~~~~~
+
+1. On a snapshot command the sequencer samples the configuration, increments the
+   sequence number, and prefetches pass 0: the four words of every satellite of
+   the pass into the generators' shadow registers (words 0 and 1) and the lane
+   carrier frequencies (from words 1 and 2).
+2. Each pass loads the generators and the lanes' frequencies, fills, and steps
+   through 10,230 pairs with ten bubbles. During the pass it prefetches the
+   next one.
+3. When a lane's tenth millisecond has been written back, the lanes hold their
+   summaries and the detection of that pass starts. Detection reads words 2 and
+   3 of each of the pass's slots itself. The sequencer does not end a pass's
+   pair stream before the detection of the pass before it has finished.
+4. After the last pass's detection the time search runs, and its packet ends
+   the snapshot.
+
+The descriptor RAM is arbitrated with the sequencer's prefetch first, then
+detection, then the ring.
+
+Unit interfaces
+---------------
+
+All are active high unless the name ends in ``_n``. Vectors that carry one
+field for each of eight lanes or generators are flat, lane 0 in the low bits.
+
+Broadcast to the lanes (stage 2 outputs, one set west for lanes 0 to 3 and one
+east for lanes 4 to 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``valid``
+     - 1
+     - a sample pair
+   * - ``pair``
+     - 8
+     - two samples, the earlier in bits 3:0
+   * - ``first``
+     - 1
+     - pair 0 of a pass: the lane restarts its carrier phase and takes its new
+       frequency
+   * - ``ms_end``
+     - 1
+     - last pair of a millisecond: the dump follows
+   * - ``ms_index``
+     - 4
+     - millisecond of this pair, 0 to 9
+   * - ``pass``
+     - 4
+     - pass number
+   * - ``map``
+     - 1
+     - lane RAM map
+   * - ``shift``
+     - 1
+     - the replica chips of this cycle enter the window (steps and fill)
+
+From the crossbar each lane gets ``chips[1:0]``, the chip of the earlier sample
+in bit 0 (1 means a replica value of −1).
+
+The sequencer writes each generator's shadow (``shadow_we``, ``shadow_word``,
+``shadow_data[27:0]``, words 0 and 1), then pulses ``load`` one cycle ahead of
+the first fill cycle, and raises ``advance`` in every fill and step cycle. It
+writes each lane's next carrier frequency (``freq_we``, ``freq[23:0]``) during
+the pass before, and the lane takes it with ``first``.
+
+Each lane holds its summary from the end of its tenth millisecond's write-back
+until the next one: ``best[15:0]``, ``best_tap[4:0]``, ``second[15:0]``,
+``left[15:0]``, ``right[15:0]`` and ``total[20:0]``, with a one-cycle
+``sum_valid`` at the end. The lane RAM has a read port for the map readout
+(``ro_en``, ``ro_addr[7:0]``, ``ro_rdata[63:0]`` on the wrapper's timing),
+which is used only while no snapshot runs.
+
+Packet sources (detection, time search and map readout) hand complete beats,
+headers included, to ``acq_results`` on valid/ready interfaces (``valid``,
+``data[63:0]``, ``last``, ``ready``). ``acq_results`` takes one packet at a
+time, in the order the sources become valid, and never interleaves two
+packets. The sequencer gives every source the sequence number and the invalid
+flag of the snapshot.
+
+Cycle budget
+------------
+
+A snapshot of 16 satellites by 8 bins, independent of ``TAPS`` but for the
+bubbles (``TAPS = 32`` here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - command through the ring handshake
+     - about 40
+   * - prefetch of pass 0
+     - about 20
+   * - 10,230 pairs a pass
+     - 10,230
+   * - 10 bubbles of ``TAPS/2 + 4``
+     - 200
+   * - 16 passes
+     - 166,880
+   * - detection of the last pass
+     - about 40
+   * - time search, 64 by 32 candidates plus set-up
+     - about 2,100
+   * - last packet
+     - about 10
+   * - total
+     - about 169,100 (94% of the 180,000 limit)
+
+The workload run measures the figure (see *Verification plan*).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_capture_ram0`` to ``u_capture_ram4``
+     - fakeram_256x64
+     - 1,280 words of 16 samples; a snapshot uses 1,279
+   * - ``u_lane0`` to ``u_lane7``, ``u_lane_ram``
+     - fakeram_256x64
+     - non-coherent sums, four taps a word, two maps
+   * - ``u_desc_ram``
+     - fakeram7_64x28
+     - 16 descriptor slots of four words
+
+All RAMs are single port on core_clk, and their outputs are registered in the
+wrapper before any logic.

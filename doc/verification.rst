@@ -1,0 +1,122 @@
+Verification plan
+=================
+
+The engine is verified at its ports against a bit-exact reference model. The
+model (``model/``) computes every result packet from the interface
+specification, and writes the test cases that the top-level testbench
+(``tb/``) reads. The testbench drives the ports only, and never reaches inside
+the design.
+
+Test cases
+----------
+
+Each case is a folder ``tests/cases/NAME/`` written by the model's case
+generator. All files are plain ``$readmemh`` files, one value a line, with no
+comments or address marks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - contents
+   * - ``samples.hex``
+     - 20,460
+     - one hex digit a line: the ``sample_data`` value of each sample, in order
+   * - ``desc.hex``
+     - 64
+     - seven hex digits a line: descriptor RAM words 0 to 63
+   * - ``config.hex``
+     - 6
+     - eight hex digits a line: the values of ``PLAN``, ``BIN_STEP``,
+       ``TS_TIME``, ``TS_OFFSET``, ``TS_GRID`` and ``TS_LIMIT``, in that order
+   * - ``expected.hex``
+     - beats + 1
+     - seventeen hex digits a line: ``{3'b000, tlast, tdata[63:0]}`` of each
+       result beat of the snapshot, in order, with the sequence number field
+       of every header set to 0001. The last line is the end mark
+       ``20000000000000000``
+   * - ``map.hex``
+     - beats + 1
+     - as ``expected.hex``, for a map readout that follows the snapshot (the
+       sequence number field is 0001 here too)
+
+The testbench replaces the sequence number field (bits 31:16 of each header)
+with the number that it expects before it compares. Samples are drawn from
+synthetic satellite signals: C/A code of a chosen PRN, code phase and code
+Doppler, a carrier of a chosen Doppler, white Gaussian noise, and 2-bit
+quantization. The generator takes a seed, so every case rebuilds exactly.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - contents
+   * - ``workload``
+     - 16 satellites by 8 bins at ``TAPS`` taps, with a mix of strong, weak and
+       absent signals, one slot invalid, and a time search of 64 by 32
+       candidates
+   * - ``passes``
+     - 16 satellites by 1 bin (two passes of eight generators), a different PRN
+       and code phase in every lane, code rate offsets above and below nominal
+       (one large enough for a double step in a cycle), map readout
+   * - ``bins``
+     - 5 satellites by 4 bins (three passes, the last one partly used), a
+       strong signal in the middle of a bin beside weak ones, 2 bins and
+       ``MAG_SHIFT`` at its saturating end in a second configuration
+   * - ``small``
+     - 2 satellites by 8 bins, used by the reset, ring and back-pressure runs
+
+Runs
+----
+
+The testbench has at most twelve runs, named by their plusargs, all under 40
+seconds together in Verilator. Every run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
+``fe_clk`` so that the 20,460-sample capture takes little time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``test=workload``
+     - capture at the real ``fe_clk`` period, then the ``workload`` snapshot
+       with ``res_tready`` high; every beat against the model; prints
+       ``FIGURE snapshot_cycles N``, from the last ``ring_clk`` edge of the
+       snapshot command frame to the last accepted beat, in ``core_clk`` cycles
+   * - ``test=passes``
+     - the ``passes`` case and its map readout, bit for bit
+   * - ``test=bins``
+     - the ``bins`` case
+   * - ``test=backpressure``
+     - ``small`` with ``res_tready`` toggling every cycle, then at random: no
+       beat lost or repeated, data stable while stalled
+   * - ``test=fe_reset``
+     - ``fe_rst_n`` pulsed in the middle of a word during a capture:
+       ``capture_error`` set, ``capture_valid`` low, every packet of the
+       following snapshot flagged invalid; then a clean capture started in the
+       first ring access after the reset ends, and ``small`` bit for bit
+   * - ``test=core_reset``
+     - core reset in mid-packet with ``res_tready`` low, then a whole,
+       recognizable packet stream; ``core_rst_n`` held low with ``core_clk``
+       stopped and ``res_tvalid`` low; descriptor writes in the last cycle of a
+       core reset (refused), in the first cycle after it (accepted), and a
+       second write while one is pending (refused)
+   * - ``test=ring_reset``
+     - ``ring_rst_n`` asserted and released at each byte position of a frame:
+       no frame decoded from a cut frame, ``ring_out_frame`` low in reset,
+       the first whole frame after the reset served
+   * - ``test=commands``
+     - a snapshot command during a capture (rejected, the capture completes),
+       bad command values, unknown registers, configuration writes while a
+       command is pending, ``ID`` and ``ERROR`` clearing
+
+Coverage of the design review
+-----------------------------
+
+The runs that cover each row of the design review are listed in the review
+table (see *Design review*).
