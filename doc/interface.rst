@@ -518,8 +518,8 @@ Time search packet (type 0x02, one payload beat):
 Map packet (type 0x03, ``TAPS/4`` payload beats): for pass ``p`` (0 to 15) and
 lane ``l`` (0 to 7), in pass-major order, the lane RAM words of that pass. Beat
 ``w + 1`` holds taps ``4w`` to ``4w+3``, tap ``4w+i`` in bits ``16i+15`` to
-``16i``. All 128 packets are sent, also for passes that the last snapshot did
-not use, whose words are then undefined.
+``16i``. All 128 packets are sent, also for passes and lanes that the last
+snapshot did not use, whose words are then undefined.
 
 Processing
 ----------
@@ -538,7 +538,7 @@ Satellite ``s`` (slot ``s``) is searched in ``BINS`` Doppler bins. Pairs
 lanes 0 to 7 for pairs ``8p`` to ``8p+7``: lane ``l`` has satellite
 ``(8p + l) / BINS`` and bin ``b = (8p + l) % BINS``. The snapshot has
 ``ceil(NSAT * BINS / 8)`` passes. Lanes whose satellite is ``NSAT`` or above are
-run but their results are not used.
+run but their results are not used, and their lane RAM words are undefined.
 
 Replica code
 ~~~~~~~~~~~~
@@ -651,7 +651,7 @@ is the candidate with the lowest score, the first among equals. The count is the
 number of detected satellites with ``|r| <= TOL`` at the winner. With no
 satellite detected every score is 0 and the winner is ``i = 0, j = 0``.
 
-``d * t_i`` is formed exactly (up to 30 bits) before the floor.
+``t_i`` and ``d * t_i`` are formed exactly, without wrapping, before the floor.
 
 Resets
 ------

@@ -41,6 +41,9 @@ comments or address marks.
      - as ``expected.hex``, for a map readout that follows the snapshot (the
        sequence number field is 0001 here too)
 
+The model writes the undefined words of ``map.hex`` (passes at or above
+``ceil(NSAT * BINS / 8)``, and lanes whose satellite is ``NSAT`` or above) as
+0, and the testbench compares only the header and ``tlast`` of those beats.
 The testbench replaces the sequence number field (bits 31:16 of each header)
 with the number that it expects before it compares. Samples are drawn from
 synthetic satellite signals: C/A code of a chosen PRN, code phase and code

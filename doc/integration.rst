@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+The engine is one hard block, ``acq_top``, placed between the RF front end's
+decimator on its north side and the navigation processor on its south side. The
+register ring enters on the west edge and leaves on the east edge. This note
+lists what the chip around it must provide and what it can rely on.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - neighbour
+     - ports
+     - budget inside the block
+   * - north
+     - front-end decimator
+     - ``sample_data[3:0]``, ``sample_valid``, ``fe_clk``, ``fe_rst_n``
+     - the front end uses 24 ns of the 61.094 ns ``fe_clk`` period
+   * - south
+     - processor DMA (AXI4-Stream receiver)
+     - ``res_*``, ``core_clk``, ``core_rst_n``, scan ports
+     - outputs leave 450 ps to the receiver; ``res_tready`` arrives 500 ps
+       after the clock
+   * - west
+     - previous ring node
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_clk``, ``ring_rst_n``
+     - 5.0 ns of the 10 ns period outside
+   * - east
+     - next ring node
+     - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - 5.5 ns of the 10 ns period outside
+
+The pin order of the north and south edges is written by the pin placement
+script and handed to both neighbours with the layout views.
+
+Clocks and resets
+-----------------
+
+- ``core_clk``, ``fe_clk`` and ``ring_clk`` are mutually asynchronous, and the
+  block does not assume any phase relation between them.
+- Each reset is asynchronous to every clock and may be asserted with its clock
+  stopped. A reset of one domain alone leaves the other two running (see
+  *Interface specification*, section Resets).
+- The DMA's stream receiver must be reset with ``core_rst_n``. A core reset can
+  cut a packet without ``res_tlast``. The receiver recognizes a packet by its
+  header (type, beat count and sequence number) and drops a cut one.
+- The next ring node drops a frame that arrives short. While the block's ring
+  domain is in reset, ``ring_out_frame`` is low.
+
+Test
+----
+
+In scan shift all three clocks run at 100 MHz and ``scan_en`` is high. There
+are twelve chains from ``scan_in[11:0]`` to ``scan_out[11:0]``. Until the
+chains are stitched the scan outputs are tied low.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are on M9. Signals use M1 to M7 only, so
+the chip's M8 and M9 can pass over the block only as power. The static drop
+inside the block is held to 3% of the supply with every RAM active. The block
+is flat, so this share is the block's whole budget; the chip's grid down to the
+block's M9 pins needs its own share on top.
