@@ -1,0 +1,880 @@
+`timescale 1ns / 1ps
+
+module acq_tb;
+  import acq_bench_pkg::*;
+
+  localparam real FE_PERIOD_REAL = 61.094;   // 16.368 MHz
+  localparam real FE_PERIOD_FAST = 8.0;      // 16 cycles a word still outlast the handshake
+  localparam real RING_PERIOD    = 10.0;
+  localparam int  SNAPSHOT_LIMIT = 180000;
+
+  // CLOCKS
+  real core_period = 1.0;
+  real fe_period = FE_PERIOD_FAST;
+  bit  core_clk_enable = 1'b1;
+
+  logic core_clk = 1'b0;
+  logic fe_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // core_clk stops low when core_clk_enable falls.
+  initial begin
+    #0.25;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk_enable || core_clk)
+        core_clk = !core_clk;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever #(fe_period / 2.0) fe_clk = !fe_clk;
+  end
+
+  initial begin
+    #2.9;
+    forever #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
+  end
+
+  // RESETS
+  logic core_rst_n = 1'b0;
+  logic fe_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  bit   armed = 1'b0;
+
+  // DESIGN
+  logic [3:0]  sample_data;
+  logic        sample_valid;
+  logic [63:0] res_tdata;
+  logic        res_tvalid;
+  logic        res_tlast;
+  logic        res_tready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [11:0] scan_out;
+
+  acq_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fe_clk        (fe_clk),
+    .fe_rst_n      (fe_rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .sample_data   (sample_data),
+    .sample_valid  (sample_valid),
+    .res_tdata     (res_tdata),
+    .res_tvalid    (res_tvalid),
+    .res_tlast     (res_tlast),
+    .res_tready    (res_tready),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en       (1'b0),
+    .scan_in       (12'd0),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH PARTS
+  acq_ring_master ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .armed         (armed),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  acq_sample_source source (
+    .fe_clk      (fe_clk),
+    .sample_data (sample_data),
+    .sample_valid(sample_valid)
+  );
+
+  acq_result_sink sink (
+    .core_clk  (core_clk),
+    .res_tdata (res_tdata),
+    .res_tvalid(res_tvalid),
+    .res_tlast (res_tlast),
+    .res_tready(res_tready)
+  );
+
+  acq_port_checks checks (
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk  (ring_clk),
+    .armed     (armed),
+    .res_tdata (res_tdata),
+    .res_tvalid(res_tvalid),
+    .res_tlast (res_tlast),
+    .res_tready(res_tready)
+  );
+
+  // RUN STATE
+  string       test_name;
+  int          taps;
+  logic [31:0] plan;
+  realtime     snapshot_start;
+  int          snapshot_cycles;
+
+  function automatic string case_file(string name, string file);
+    return {"tests/cases/", name, "/", file};
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic check_bits(string what, logic [31:0] got, logic [31:0] mask, logic [31:0] expected);
+    if ((got & mask) !== (expected & mask))
+      fail($sformatf("%s: %08h under mask %08h, expected %08h", what, got, mask, expected));
+  endtask
+
+  task automatic check_error(logic [31:0] expected, string what);
+    ring.read_check(REG_ERROR, expected, what);
+  endtask
+
+  task automatic clear_error();
+    ring.write_reg(REG_ERROR, 32'h1F);
+    check_error(32'd0, "ERROR after clearing");
+  endtask
+
+  // BRING-UP
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cycles(4);
+    #1.3 core_rst_n = 1'b1;
+    #2.1 fe_rst_n = 1'b1;
+    ring_cycles(1);
+    #3.0 ring_rst_n = 1'b1;
+    ring_cycles(8);
+    armed = 1'b1;
+  endtask
+
+  task automatic start_bench();
+    logic [31:0] id;
+    reset_all();
+    ring.read_reg(REG_ID, id);
+    taps = int'(id[7:0]);
+    if (id[31:8] !== 24'h4D4101)
+      fail($sformatf("ID reads %08h", id));
+    if (taps != 24 && taps != 28 && taps != 32)
+      fail($sformatf("ID gives %0d taps", taps));
+    $display("[%0t] ID %08h, %0d taps", $realtime, id, taps);
+  endtask
+
+  // DESCRIPTORS AND CONFIGURATION
+  task automatic desc_write(int address, logic [27:0] data);
+    logic [31:0] status;
+    ring.write_reg(REG_DESC_ADDR, address);
+    ring.write_reg(REG_DESC_DATA, {4'd0, data});
+    ring.write_reg(REG_DESC_CMD, DESC_WRITE);
+    ring.wait_desc($sformatf("descriptor write %0d", address), status);
+    check_bits($sformatf("DESC_STATUS after write %0d", address), status, 32'hFFFF_FFFF, DESC_DONE);
+  endtask
+
+  task automatic desc_read(int address, output logic [31:0] data);
+    logic [31:0] status;
+    ring.write_reg(REG_DESC_ADDR, address);
+    ring.write_reg(REG_DESC_CMD, DESC_READ);
+    ring.wait_desc($sformatf("descriptor read %0d", address), status);
+    check_bits($sformatf("DESC_STATUS after read %0d", address), status, 32'hFFFF_FFFF, DESC_DONE);
+    ring.read_reg(REG_DESC_DATA, data);
+  endtask
+
+  logic [31:0] desc_words [0:64];
+
+  task automatic load_descriptors(string name, bit read_back);
+    logic [31:0] words [0:64];
+    logic [31:0] data;
+    for (int i = 0; i <= 64; i++)
+      words[i] = 32'hFFFF_FFFF;
+    $readmemh(case_file(name, "desc.hex"), words);
+    for (int i = 0; i < 64; i++)
+      if (words[i][31:28] !== 4'd0)
+        fail($sformatf("%s desc.hex: word %0d missing or wider than 28 bits", name, i));
+    if (words[64] !== 32'hFFFF_FFFF)
+      fail($sformatf("%s desc.hex: more than 64 words", name));
+    desc_words = words;
+    for (int i = 0; i < 64; i++)
+      desc_write(i, words[i][27:0]);
+    if (read_back)
+      for (int i = 0; i < 64; i += 9) begin
+        desc_read(i, data);
+        if (data !== words[i])
+          fail($sformatf("descriptor word %0d reads %08h, written %08h", i, data, words[i]));
+      end
+  endtask
+
+  task automatic write_config(string name);
+    logic [31:0] words [0:6];
+    for (int i = 0; i <= 6; i++)
+      words[i] = 'x;
+    $readmemh(case_file(name, "config.hex"), words);
+    for (int i = 0; i < 6; i++)
+      if ($isunknown(words[i]))
+        fail($sformatf("%s config.hex: line %0d missing", name, i + 1));
+    for (int i = 0; i < 6; i++)
+      ring.write_reg(REG_PLAN + i, words[i]);
+    for (int i = 0; i < 6; i++)
+      ring.read_check(REG_PLAN + i, words[i] & config_mask(REG_PLAN + i), "configuration read-back");
+    plan = words[0];
+  endtask
+
+  // CAPTURE
+  task automatic capture_begin(string name);
+    logic [31:0] status;
+    source.load(case_file(name, "samples.hex"));
+    ring.write_reg(REG_CONTROL, COMMAND_CAPTURE);
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'h1 << CAPTURE_BUSY, 50, "capture start", status);
+    check_bits("STATUS at capture start", status,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << CAPTURE_ERROR), 32'd0);
+    repeat (8) @(posedge fe_clk);
+    source.start(0, SAMPLES);
+  endtask
+
+  task automatic capture_end();
+    logic [31:0] status;
+    source.wait_idle();
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'd0, 100, "capture end", status);
+    check_bits("STATUS after capture", status,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << CAPTURE_ERROR),
+               (32'h1 << CAPTURE_VALID));
+  endtask
+
+  // SNAPSHOT AND READOUT
+  int snapshot_beats;
+
+  task automatic snapshot_expect(string name, int sequence_number, bit force_invalid, bit payload_free);
+    sink.load(case_file(name, "expected.hex"), sequence_number, force_invalid, payload_free, 16,
+              snapshot_beats);
+  endtask
+
+  task automatic snapshot_run(string name, int sequence_number, bit force_invalid, bit payload_free);
+    snapshot_expect(name, sequence_number, force_invalid, payload_free);
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    snapshot_start = ring.frame_end_time;
+    snapshot_finish(name, sequence_number);
+  endtask
+
+  task automatic snapshot_finish(string name, int sequence_number);
+    logic [31:0] status;
+    sink.wait_empty(400000, $sformatf("snapshot %0d of %s", sequence_number, name));
+    snapshot_cycles = int'((sink.last_beat_time - snapshot_start) / core_period + 0.5);
+    ring.wait_status((32'h1 << SNAPSHOT_BUSY) | (32'h1 << SNAPSHOT_DONE), 32'h1 << SNAPSHOT_DONE,
+                     50, "snapshot end", status);
+    core_cycles(200);
+    $display("[%0t] snapshot %0d of %s: %0d beats", $realtime, sequence_number, name, snapshot_beats);
+  endtask
+
+  task automatic readout_run(string name, int sequence_number, int used_pairs);
+    int          beats;
+    logic [31:0] status;
+    sink.load(case_file(name, "map.hex"), sequence_number, 1'b0, 1'b0, used_pairs, beats);
+    if (beats != 128 * (1 + taps / 4))
+      fail($sformatf("%s map.hex: %0d beats for %0d taps", name, beats, taps));
+    ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+    sink.wait_empty(100000, $sformatf("map readout of %s", name));
+    ring.wait_status(32'h1 << READOUT_BUSY, 32'd0, 50, "readout end", status);
+    core_cycles(200);
+    $display("[%0t] map readout of %s: %0d beats, %0d lanes compared", $realtime, name, beats,
+             used_pairs);
+  endtask
+
+  // Loads a case while its capture runs: descriptor and configuration accesses are not
+  // refused during a capture.
+  task automatic prepare(string name);
+    capture_begin(name);
+    load_descriptors(name, 1'b0);
+    write_config(name);
+    capture_end();
+  endtask
+
+  // TEST WORKLOAD
+  task automatic test_workload();
+    start_bench();
+    prepare("workload");
+    snapshot_run("workload", 1, 1'b0, 1'b0);
+    $display("FIGURE snapshot_cycles %0d", snapshot_cycles);
+    if (snapshot_cycles > SNAPSHOT_LIMIT)
+      fail($sformatf("snapshot took %0d cycles, limit %0d", snapshot_cycles, SNAPSHOT_LIMIT));
+  endtask
+
+  // TEST PASSES
+  task automatic test_passes();
+    start_bench();
+    prepare("passes");
+    snapshot_run("passes", 1, 1'b0, 1'b0);
+    readout_run("passes", 1, plan_pairs(plan));
+  endtask
+
+  // TEST BINS
+  // The second configuration comes with samples of its own.
+  task automatic test_bins();
+    start_bench();
+    prepare("bins");
+    snapshot_run("bins", 1, 1'b0, 1'b0);
+    readout_run("bins", 1, plan_pairs(plan));
+    prepare("bins2");
+    snapshot_run("bins2", 2, 1'b0, 1'b0);
+  endtask
+
+  // TEST BACKPRESSURE
+  task automatic test_backpressure();
+    logic [31:0] status;
+    logic [31:0] data;
+    int          beats;
+    start_bench();
+    prepare("small");
+    sink.ready_mode = READY_TOGGLE;
+    snapshot_run("small", 1, 1'b0, 1'b0);
+    readout_run("small", 1, plan_pairs(plan));
+    sink.ready_mode = READY_RANDOM;
+
+    // Descriptor accesses meet the prefetches of a running snapshot. Slot 15 is not used
+    // by the small case.
+    snapshot_expect("small", 2, 1'b0, 1'b0);
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    ring.read_status(status);
+    for (int i = 0; i < 24; i++) begin
+      desc_write(60 + i % 4, 28'h0123_456 + i);
+      desc_read(i % 8, data);
+      check_bits("descriptor read during the snapshot", data, 32'hFFFF_FFFF, desc_words[i % 8]);
+    end
+    snapshot_finish("small", 2);
+
+    // A snapshot command during a readout is rejected and the readout goes on.
+    sink.load(case_file("small", "map.hex"), 2, 1'b0, 1'b0, plan_pairs(plan), beats);
+    ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+    ring.read_status(status);
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    ring.wait_status(32'h1 << COMMAND_REJECTED, 32'h1 << COMMAND_REJECTED, 20, "snapshot rejected",
+                     status);
+    check_bits("STATUS with a rejected snapshot", status, 32'hFF,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_DONE) | (32'h1 << READOUT_BUSY) |
+               (32'h1 << COMMAND_REJECTED));
+    sink.wait_empty(100000, "map readout of small");
+    ring.wait_status(32'h1 << READOUT_BUSY, 32'd0, 50, "readout end", status);
+    check_bits("STATUS after the readout", status, 32'hFF,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_DONE) | (32'h1 << COMMAND_REJECTED));
+    sink.ready_mode = READY_HIGH;
+    snapshot_run("small", 3, 1'b0, 1'b0);
+    ring.read_status(status);
+    check_bits("STATUS after the next snapshot", status, 32'hFF,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_DONE));
+  endtask
+
+  // TEST FE_RESET
+  task automatic test_fe_reset();
+    logic [31:0] status;
+    start_bench();
+    load_descriptors("small", 1'b0);
+    write_config("small");
+
+    // Reset in the middle of word 100 while samples keep coming.
+    source.load(case_file("small", "samples.hex"));
+    ring.write_reg(REG_CONTROL, COMMAND_CAPTURE);
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'h1 << CAPTURE_BUSY, 50, "capture start", status);
+    repeat (8) @(posedge fe_clk);
+    source.start(0, 16 * 100 + 7);
+    source.wait_idle();
+    source.start_junk();
+    #(fe_period * 0.3);
+    fe_rst_n = 1'b0;
+    ring.wait_status(32'h1 << FE_IN_RESET, 32'h1 << FE_IN_RESET, 20, "fe reset seen", status);
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'd0, 20, "capture abort", status);
+    check_bits("STATUS in fe reset", status, 32'hFF,
+               (32'h1 << CAPTURE_ERROR) | (32'h1 << FE_IN_RESET));
+    @(posedge fe_clk);
+    #(fe_period * 0.4) fe_rst_n = 1'b1;
+    ring.wait_status(32'h1 << FE_IN_RESET, 32'd0, 20, "fe reset end", status);
+    repeat (64) @(posedge fe_clk);
+    source.stop();
+    ring.read_status(status);
+    check_bits("STATUS after aborted capture", status, 32'hFF, 32'h1 << CAPTURE_ERROR);
+
+    // Snapshot of the aborted capture: headers only, all invalid.
+    snapshot_run("small", 1, 1'b1, 1'b1);
+    ring.read_status(status);
+    check_bits("STATUS after invalid snapshot", status, 32'hFF,
+               (32'h1 << CAPTURE_ERROR) | (32'h1 << SNAPSHOT_DONE));
+
+    // Second pulse, then the capture command as the next ring access.
+    ring_cycles(3);
+    fe_rst_n = 1'b0;
+    repeat (5) @(posedge fe_clk);
+    #(fe_period * 0.4) fe_rst_n = 1'b1;
+    @(posedge ring_clk);
+    ring.write_reg(REG_CONTROL, COMMAND_CAPTURE);
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'h1 << CAPTURE_BUSY, 50, "clean capture start", status);
+    check_bits("STATUS at clean capture start", status,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << CAPTURE_ERROR), 32'd0);
+    repeat (8) @(posedge fe_clk);
+    source.start(0, SAMPLES);
+    capture_end();
+    snapshot_run("small", 2, 1'b0, 1'b0);
+  endtask
+
+  // TEST CORE_RESET
+  // Descriptor word 62 is scratch: the small case uses slots 0 and 1 only.
+  localparam int          SCRATCH_WORD  = 62;
+  localparam int          SCRATCH_OTHER = 61;
+  localparam logic [31:0] VALUE_BEFORE  = 32'h0A5C_3E1;
+  localparam logic [31:0] VALUE_WRITTEN = 32'h0C3A_5E7;
+  localparam logic [31:0] VALUE_REFUSED = 32'h0F0F_0F0;
+  localparam logic [31:0] VALUE_OTHER   = 32'h0123_456;
+
+  // Plan cycle k starts at the falling ring_clk edge that drives byte k, and the node
+  // takes that byte half a ring_clk period later.
+  task automatic release_core_at(int cycle, real delay);
+    wait (ring.edge_count == cycle);
+    #(delay) core_rst_n = 1'b1;
+  endtask
+
+  task automatic assert_core_at(int cycle, real delay);
+    wait (ring.edge_count == cycle);
+    #(delay) core_rst_n = 1'b0;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    start_bench();
+    prepare("small");
+    desc_write(SCRATCH_WORD, VALUE_BEFORE);
+    desc_write(SCRATCH_OTHER, VALUE_OTHER);
+    desc_read(SCRATCH_WORD, data);
+    check_bits("descriptor before reset", data, 32'hFFFF_FFFF, VALUE_BEFORE);
+    ring.write_reg(REG_DESC_DATA, VALUE_WRITTEN);
+
+    // Stall the first packet after its first payload beat, then reset with core_clk stopped.
+    snapshot_expect("small", 1, 1'b0, 1'b0);
+    sink.accept_limit = sink.beats + 2;
+    sink.ready_mode = READY_LIMIT;
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    wait (sink.beats == sink.accept_limit);
+    core_cycles(30);
+    if (res_tvalid !== 1'b1)
+      fail("no stalled beat before the core reset");
+    core_clk_enable = 1'b0;
+    #3.0;
+    core_rst_n = 1'b0;
+    ring_cycles(10);
+    sink.clear();
+    if (res_tvalid !== 1'b0)
+      fail("res_tvalid high in core reset with core_clk stopped");
+    ring.read_check(REG_ID, {24'h4D4101, 8'(taps)}, "ID in core reset");
+    ring.read_expect(REG_STATUS, ACCESS_REFUSED, data);
+    ring.write_expect(REG_CONTROL, COMMAND_CAPTURE, ACCESS_REFUSED);
+    ring.write_expect(REG_PLAN, plan, ACCESS_DONE);
+    ring.read_check(REG_DESC_STATUS, DESC_DONE, "DESC_STATUS in core reset");
+    check_error(ERROR_REFUSED, "ERROR after refusals");
+    clear_error();
+    ring_cycles(20);
+    core_clk_enable = 1'b1;
+    core_cycles(20);
+
+    // A descriptor write decided in the last ring cycle of the reset is refused, the
+    // next frame is served, and a third frame meets the pending read.
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_WRITE);
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_WRITE);
+    fork
+      ring.plan_run();
+      release_core_at(2, RING_PERIOD / 2.0 + 0.2);
+    join
+    ring.check_frame(0, ACCESS_REFUSED, "descriptor write in the last reset cycle", data);
+    ring.check_frame(1, ACCESS_DONE, "descriptor read after the reset", data);
+    ring.check_frame(2, ACCESS_REFUSED, "descriptor write while pending", data);
+    ring.wait_desc("descriptor read after the reset", status);
+    check_bits("DESC_STATUS after the read", status, 32'hFFFF_FFFF, DESC_DONE);
+    ring.read_check(REG_DESC_DATA, VALUE_BEFORE, "descriptor word after refused write");
+    check_error(ERROR_REFUSED, "ERROR after the first core reset");
+    clear_error();
+
+    // Short reset with core_clk running: a DESC_DATA write in its last cycle is refused and
+    // the write after it is served.
+    ring_cycles(2);
+    core_rst_n = 1'b0;
+    ring_cycles(6);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_DATA, VALUE_REFUSED);
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_WRITE);
+    ring.plan_access(1'b1, REG_DESC_ADDR, SCRATCH_OTHER);
+    fork
+      ring.plan_run();
+      release_core_at(2, RING_PERIOD / 2.0 + 0.2);
+    join
+    ring.check_frame(0, ACCESS_REFUSED, "DESC_DATA write in the last reset cycle", data);
+    ring.check_frame(1, ACCESS_DONE, "descriptor write after the reset", data);
+    ring.check_frame(2, ACCESS_REFUSED, "DESC_ADDR write while pending", data);
+    ring.wait_desc("descriptor write after the reset", status);
+    check_bits("DESC_STATUS after the write", status, 32'hFFFF_FFFF, DESC_DONE);
+    desc_read(SCRATCH_WORD, data);
+    check_bits("descriptor word after the accepted write", data, 32'hFFFF_FFFF, VALUE_WRITTEN);
+    clear_error();
+
+    // Core reset while a descriptor read is pending: the access is aborted and DESC_DATA
+    // keeps the last completed read.
+    ring.write_reg(REG_DESC_ADDR, SCRATCH_OTHER);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ, 4);
+    fork
+      ring.plan_run();
+      assert_core_at(10, 0.5);
+    join
+    ring.check_frame(0, ACCESS_DONE, "descriptor read before the reset", data);
+    ring.wait_desc("aborted descriptor read", status);
+    check_bits("DESC_STATUS after abort", status, 32'h7, DESC_ABORTED);
+    check_error(ERROR_DESC_ABORTED, "ERROR after abort");
+    clear_error();
+    ring_cycles(2);
+    #0.4 core_rst_n = 1'b1;
+    ring_cycles(8);
+    ring.read_check(REG_DESC_DATA, VALUE_WRITTEN, "DESC_DATA after abort");
+
+    // The core starts over: sequence 1, no valid capture, same RAM contents.
+    ring.read_status(status);
+    check_bits("STATUS after core reset", status, 32'hFF, 32'd0);
+    desc_read(SCRATCH_OTHER, data);
+    check_bits("descriptor word kept over the reset", data, 32'hFFFF_FFFF, VALUE_OTHER);
+    sink.ready_mode = READY_HIGH;
+    snapshot_run("small", 1, 1'b1, 1'b0);
+  endtask
+
+  // TEST RING_RESET
+  task automatic ring_reset_at(int assert_edge, int release_edge);
+    wait (ring.edge_count == assert_edge);
+    #2.0 ring_rst_n = 1'b0;
+    wait (ring.edge_count == release_edge);
+    #3.0 ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    start_bench();
+    load_descriptors("small", 1'b0);
+    capture_begin("small");
+
+    // Assert at byte k of one frame and release at byte k of the next, k = 0 to 7, and
+    // 8 for the gap after the frame. Both frames write 0x21 to register 0x21 with 0x21 in
+    // every byte, so any tail that the node took for a frame would set an error.
+    ring.write_reg(REG_PLAN, 32'h0000_0F3F);
+    for (int position = 0; position <= 8; position++) begin
+      ring.plan_clear();
+      ring.plan_frame(NODE, 8'h01, 8'h21, 32'h2121_2121, 8'h21, 8, 2);
+      ring.plan_frame(NODE, 8'h01, 8'h21, 32'h2121_2121, 8'h21, 8, 6);
+      fork
+        ring.plan_run();
+        ring_reset_at(position, 10 + position);
+      join
+      ring.read_check(REG_PLAN, 32'd0, $sformatf("PLAN after ring reset at byte %0d", position));
+      check_error(32'd0, $sformatf("ERROR after ring reset at byte %0d", position));
+      ring.read_status(status);
+      check_bits("STATUS after ring reset", status, 32'h1 << CAPTURE_BUSY, 32'h1 << CAPTURE_BUSY);
+      ring.write_reg(REG_PLAN, 32'h0000_0F00 | position);
+    end
+
+    // Reset with a descriptor access pending: the node starts over and serves the next one.
+    ring.write_reg(REG_DESC_ADDR, 32'd0);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ, 6);
+    fork
+      ring.plan_run();
+      ring_reset_at(11, 13);
+    join
+    ring.read_check(REG_DESC_STATUS, 32'd0, "DESC_STATUS after ring reset");
+    ring.read_check(REG_DESC_DATA, 32'd0, "DESC_DATA after ring reset");
+    desc_read(0, data);
+    check_bits("descriptor word 0 after ring reset", data, 32'hFFFF_FFFF, desc_words[0]);
+
+    capture_end();
+    write_config("small");
+
+    // A ring reset during the snapshot leaves it running.
+    fork
+      snapshot_run("small", 1, 1'b0, 1'b0);
+      begin
+        core_cycles(5000);
+        #1.0 ring_rst_n = 1'b0;
+        ring_cycles(4);
+        #1.0 ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // TEST COMMANDS
+  task automatic test_commands();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] config_words [0:6];
+    start_bench();
+
+    // Write-only registers read 0, DESC_DATA returns the last read and not the write data.
+    ring.read_check(REG_CONTROL, 32'd0, "CONTROL read");
+    ring.read_check(REG_DESC_CMD, 32'd0, "DESC_CMD read");
+    ring.read_check(REG_STATUS, 32'd0, "STATUS after reset");
+    ring.read_check(REG_ERROR, 32'd0, "ERROR after reset");
+    ring.read_check(REG_DESC_STATUS, 32'd0, "DESC_STATUS after reset");
+    for (int address = REG_PLAN; address <= REG_TS_LIMIT; address++) begin
+      ring.read_check(address, 32'd0, "configuration after reset");
+      ring.write_reg(address, 32'hFFFF_FFFF);
+      ring.read_check(address, config_mask(address), "configuration with all bits written");
+    end
+    ring.write_reg(REG_DESC_ADDR, 32'hFFFF_FFFF);
+    ring.read_check(REG_DESC_ADDR, config_mask(REG_DESC_ADDR), "DESC_ADDR with all bits written");
+    ring.write_reg(REG_DESC_DATA, 32'hFFFF_FFFF);
+    ring.read_check(REG_DESC_DATA, 32'd0, "DESC_DATA before any descriptor read");
+    ring.write_reg(REG_ID, 32'h0000_0000);
+    ring.read_check(REG_ID, {24'h4D4101, 8'(taps)}, "ID after a write");
+    ring.write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    ring.read_check(REG_STATUS, 32'd0, "STATUS after a write");
+    ring.write_reg(REG_DESC_STATUS, 32'hFFFF_FFFF);
+    ring.read_check(REG_DESC_STATUS, 32'd0, "DESC_STATUS after a write");
+    ring.read_check(REG_ERROR, 32'd0, "ERROR after writes to read-only registers");
+
+    // Unknown registers
+    ring.read_expect(8'h0A, ACCESS_UNKNOWN, data);
+    ring.read_expect(8'h0F, ACCESS_UNKNOWN, data);
+    ring.read_expect(8'h14, ACCESS_UNKNOWN, data);
+    ring.read_expect(8'hFF, ACCESS_UNKNOWN, data);
+    ring.write_expect(8'h0C, 32'h1234_5678, ACCESS_UNKNOWN);
+    ring.write_expect(8'h90, COMMAND_CAPTURE, ACCESS_UNKNOWN);
+    check_error(ERROR_UNKNOWN, "ERROR after unknown registers");
+
+    // Bad command values are not done. ERROR is then cleared one bit
+    // at a time.
+    ring.write_expect(REG_CONTROL, 32'd0, ACCESS_IGNORED);
+    ring.write_expect(REG_CONTROL, 32'd3, ACCESS_IGNORED);
+    ring.write_expect(REG_CONTROL, 32'd6, ACCESS_IGNORED);
+    ring.write_expect(REG_CONTROL, 32'd7, ACCESS_IGNORED);
+    ring.write_expect(REG_DESC_CMD, 32'd0, ACCESS_IGNORED);
+    ring.write_expect(REG_DESC_CMD, 32'd3, ACCESS_IGNORED);
+    check_error(ERROR_UNKNOWN | ERROR_BAD_COMMAND, "ERROR after bad commands");
+    ring.read_check(REG_STATUS, 32'd0, "STATUS after bad commands");
+    ring.read_check(REG_DESC_STATUS, 32'd0, "DESC_STATUS after bad commands");
+    ring.write_reg(REG_ERROR, ERROR_UNKNOWN);
+    check_error(ERROR_BAD_COMMAND, "ERROR after clearing unknown");
+    ring.write_reg(REG_ERROR, ERROR_BAD_COMMAND);
+    check_error(32'd0, "ERROR after clearing bad_command");
+
+    // Frames of the wrong length for this node do nothing; frames for other nodes pass.
+    ring.write_reg(REG_BIN_STEP, 32'h0000_1111);
+    ring.plan_clear();
+    ring.plan_frame(NODE, 8'h01, REG_BIN_STEP, 32'h0000_2222, 8'h00, 7, 2);
+    ring.plan_frame(NODE, 8'h01, REG_BIN_STEP, 32'h0000_3333, 8'h00, 9, 2);
+    ring.plan_frame(8'h22, 8'h01, REG_BIN_STEP, 32'h0000_4444, 8'h00, 8, 1);
+    ring.plan_frame(8'h20, 8'h00, REG_STATUS, 32'hFFFF_FFFF, 8'hFF, 8, 1);
+    ring.plan_frame(8'hA1, 8'h01, REG_BIN_STEP, 32'h0000_5555, 8'h00, 5, 1);
+    ring.plan_frame(8'hFF, 8'hFF, 8'hFF, 32'hFFFF_FFFF, 8'hFF, 3, 2);
+    ring.plan_run();
+    ring.read_check(REG_BIN_STEP, 32'h0000_1111, "BIN_STEP after bad frames");
+    check_error(ERROR_BAD_FRAME, "ERROR after bad frames");
+    clear_error();
+
+    // Descriptors while idle, and accesses that meet a pending one
+    load_descriptors("small", 1'b1);
+    ring.write_reg(REG_DESC_ADDR, 32'd5);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_access(1'b0, REG_DESC_STATUS, 32'd0);
+    ring.plan_access(1'b0, REG_STATUS, 32'd0);
+    ring.plan_run();
+    ring.check_frame(0, ACCESS_DONE, "descriptor read", data);
+    ring.check_frame(1, ACCESS_DONE, "DESC_STATUS while pending", data);
+    check_bits("DESC_STATUS while pending", data, 32'h7, DESC_PENDING);
+    ring.wait_desc("descriptor read", status);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_access(1'b0, REG_STATUS, 32'd0);
+    ring.plan_run();
+    ring.check_frame(1, ACCESS_REFUSED, "STATUS while a descriptor access is pending", data);
+    ring.wait_desc("descriptor read", status);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_run();
+    ring.check_frame(1, ACCESS_REFUSED, "DESC_CMD while pending", data);
+    ring.wait_desc("descriptor read", status);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_access(1'b1, REG_DESC_ADDR, 32'd6);
+    ring.plan_run();
+    ring.check_frame(1, ACCESS_REFUSED, "DESC_ADDR while pending", data);
+    ring.wait_desc("descriptor read", status);
+    ring.read_check(REG_DESC_ADDR, 32'd5, "DESC_ADDR after refused write");
+    check_error(ERROR_REFUSED, "ERROR after refused descriptor accesses");
+    clear_error();
+
+    // Capture, with commands refused during the handshake and rejected during the capture
+    write_config("small");
+    for (int i = 0; i < 6; i++)
+      ring.read_reg(REG_PLAN + i, config_words[i]);
+    source.load(case_file("small", "samples.hex"));
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_CONTROL, COMMAND_CAPTURE);
+    ring.plan_access(1'b1, REG_CONTROL, COMMAND_READOUT);
+    ring.plan_run();
+    ring.check_frame(0, ACCESS_DONE, "capture command", data);
+    ring.check_frame(1, ACCESS_REFUSED, "command during the handshake", data);
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'h1 << CAPTURE_BUSY, 50, "capture start", status);
+    check_bits("STATUS at capture start", status, 32'hFF, 32'h1 << CAPTURE_BUSY);
+    repeat (8) @(posedge fe_clk);
+    source.start(0, SAMPLES);
+    repeat (1000) @(posedge fe_clk);
+
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    ring.wait_status(32'h1 << COMMAND_REJECTED, 32'h1 << COMMAND_REJECTED, 20, "snapshot rejected", status);
+    check_bits("STATUS with a rejected snapshot", status, 32'hFF,
+               (32'h1 << CAPTURE_BUSY) | (32'h1 << COMMAND_REJECTED));
+    ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+    ring.read_status(status);
+    ring.write_reg(REG_CONTROL, COMMAND_CAPTURE);
+    ring.read_status(status);
+    check_bits("STATUS after more rejected commands", status, 32'hFF,
+               (32'h1 << CAPTURE_BUSY) | (32'h1 << COMMAND_REJECTED));
+    source.wait_idle();
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'd0, 100, "capture end", status);
+    check_bits("STATUS after capture", status, 32'hFF,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << COMMAND_REJECTED));
+    check_error(ERROR_REFUSED, "ERROR after the handshake refusal");
+    clear_error();
+
+    // The snapshot takes the configuration at its command: a write refused during the
+    // handshake and one made during the snapshot both leave the results alone.
+    snapshot_expect("small", 1, 1'b0, 1'b0);
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_CONTROL, COMMAND_SNAPSHOT);
+    ring.plan_access(1'b1, REG_PLAN, 32'h0000_0037);
+    ring.plan_run();
+    ring.check_frame(0, ACCESS_DONE, "snapshot command", data);
+    ring.check_frame(1, ACCESS_REFUSED, "PLAN write during the snapshot handshake", data);
+    ring.read_check(REG_PLAN, config_words[0], "PLAN after the refused write");
+    ring.read_status(status);
+    ring.write_reg(REG_PLAN, 32'h0000_0037);
+    ring.write_reg(REG_TS_GRID, 32'h0000_0000);
+    snapshot_finish("small", 1);
+    ring.read_status(status);
+    check_bits("STATUS after the snapshot", status, 32'hFF,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_DONE));
+    check_error(ERROR_REFUSED, "ERROR after the refused PLAN write");
+    clear_error();
+  endtask
+
+  // MAIN
+  real watchdog_ns = 1.0e6;
+
+  // Each test has its own process, which keeps the compiled bench small.
+  initial begin
+    $timeformat(-9, 3, " ns", 14);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    if (test_name == "workload") begin
+      fe_period = FE_PERIOD_REAL;
+      watchdog_ns = 2.2e6;
+    end
+    $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
+    if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
+                            "ring_reset", "commands"})) begin
+      fail($sformatf("no test named '%s'", test_name));
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "passes") begin
+      test_passes();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "bins") begin
+      test_bins();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "fe_reset") begin
+      test_fe_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "commands") begin
+      test_commands();
+      finish_bench();
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+endmodule
