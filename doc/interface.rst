@@ -122,7 +122,10 @@ Samples
 
 A sample is taken at every rising edge of ``fe_clk`` where ``sample_valid`` is
 high and a capture is running. The front end delivers 2.046 Msps, but the
-capture takes a sample in any ``fe_clk`` cycle.
+capture takes a sample in any ``fe_clk`` cycle, for ``fe_clk`` periods down to
+8 ns. A capture takes the first 20,460 valid samples from the third ``fe_clk``
+edge after the core accepts the command, so a front end that starts once
+``STATUS.capture_busy`` reads 1 loses none.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +184,9 @@ and frames are separated by at least one cycle with the frame bit low.
      - read: the register value (0 when refused); write: unchanged
    * - 7
      - 0
-     - status: bit 0 done, bit 1 refused, bit 2 unknown register
+     - status: bit 0 done (the access was carried out: 0 when refused, for an
+       unknown register and for a bad command value), bit 1 refused, bit 2
+       unknown register
 
 The node address of this engine is 0x21. Every byte and the frame bit pass from
 ``ring_in_*`` to ``ring_out_*`` with a latency of exactly two ``ring_clk``
@@ -191,9 +196,11 @@ passed on unchanged.
 The node acts only on a whole frame. A write takes effect in the cycle after the
 frame bit falls, and only if the frame was exactly eight bytes long. A frame of
 any other length that carries this node's address does nothing and sets
-``ERROR.bad_frame``. A frame that is addressed elsewhere is not checked. After
-its own reset the node ignores bytes until it has seen the frame bit low, so a
-frame cut by the reset is neither decoded nor counted.
+``ERROR.bad_frame`` (and no other error bit). A frame that is addressed
+elsewhere is not checked. After its own reset the node decodes nothing until it
+has seen the frame bit low, so a frame cut by the reset is not decoded. Its
+remaining bytes are still forwarded, and reach the next node short, which drops
+them. A write to a read-only register does nothing and reports done.
 
 The decision to refuse an access is taken when byte 2 arrives, and holds for the
 rest of the frame. A refused read returns zero data. A refused write does
@@ -296,7 +303,9 @@ that is not in the table returns 0, does nothing, and sets status bit 2 and
 the ring domain.
 
 ``STATUS`` holds the core's state, passed to the ring domain through
-synchronizers, so it lags the core by up to four ``ring_clk`` cycles.
+synchronizers, so it lags the core by up to four ``ring_clk`` cycles. In the
+same way the node sees the end of a core reset up to four ``ring_clk`` cycles
+after ``core_rst_n`` rises, and refuses busy accesses until then.
 
 .. list-table::
    :header-rows: 1
