@@ -141,7 +141,15 @@ module acq_pass_seq #(
   end
 
   assign cap_start = cap_start_q;
-  assign status = {fe_in_reset, rejected_q, cap_error, ro_busy_q, snap_done_q, snap_busy_q, cap_valid, cap_busy};
+  // Each status bit leaves from a flop of its own, since the ring domain
+  // synchronizes them bit by bit and a gated term could glitch there.
+  logic [7:0] status_q;
+
+  always_ff @(posedge clk) begin
+    status_q <= {fe_in_reset, rejected_q, cap_error, ro_busy_q, snap_done_q, snap_busy_q, cap_valid, cap_busy};
+  end
+
+  assign status = status_q;
   assign seq_number = seq_number_q;
   assign invalid = invalid_q;
   assign map = seq_number_q[0];

@@ -816,9 +816,20 @@ module acq_top #(
 
   // RESULTS
 
+  // The result port has a reset synchronizer of its own, placed with the
+  // output registers at the south edge, so that the reset gating of
+  // res_tvalid does not hang on the core's long reset tree.
+  logic results_rst_sync_n;
+
+  acq_reset_sync u_results_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (results_rst_sync_n)
+  );
+
   acq_results u_results (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (results_rst_sync_n),
     .det_valid  (det_valid),
     .det_data   (det_data),
     .det_last   (det_last),
