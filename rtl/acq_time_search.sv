@@ -65,11 +65,16 @@ module acq_time_search #(
   logic [6*UNITS-1:0] offset_q;
   logic [14*UNITS-1:0] rate_q;
 
+  // Every entry decodes its own slot. A part-select at the slot's base
+  // becomes a shift by a negative amount in the elaborated netlist, which
+  // one simulator evaluates wrongly.
   always_ff @(posedge gclk) begin
-    if (ts_we) begin
-      detected_q[ts_slot] <= ts_detected;
-      offset_q[6*ts_slot +: 6] <= ts_offset;
-      rate_q[14*ts_slot +: 14] <= ts_rate;
+    for (int k = 0; k < UNITS; k++) begin
+      if (ts_we && ts_slot == 4'(k)) begin
+        detected_q[k] <= ts_detected;
+        offset_q[6*k +: 6] <= ts_offset;
+        rate_q[14*k +: 14] <= ts_rate;
+      end
     end
   end
 
@@ -185,9 +190,11 @@ module acq_time_search #(
 
     assign rate_ext = {{13{rate_q[14*s+13]}}, rate_q[14*s +: 14]};
 
+    // The product register adds zero while it holds, which costs less than
+    // a load enable on all of its bits.
     always_comb begin
       operand_a = product_q;
-      operand_b = step_q;
+      operand_b = step_time ? step_q : 27'd0;
       carry_in = 1'b0;
       if (setup_q) begin
         operand_a = setup_clear_q ? 27'd0 : {product_q[25:0], 1'b0};
@@ -197,9 +204,7 @@ module acq_time_search #(
     end
 
     always_ff @(posedge gclk) begin
-      if (setup_q || step_time) begin
-        product_q <= operand_a + operand_b + {26'd0, carry_in};
-      end
+      product_q <= operand_a + operand_b + {26'd0, carry_in};
       if (setup_q && setup_negate_q) begin
         step_q <= product_q;
       end
