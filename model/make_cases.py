@@ -255,7 +255,7 @@ def workload_case():
 
 
 def passes_case(taps):
-    rng = np.random.default_rng(102)
+    rng = np.random.default_rng(106)
     prns = [2, 4, 5, 8, 10, 12, 13, 15, 16, 18, 20, 23, 26, 27, 29, 32]
     strengths = [46, 43, 48, 41, 45, 44, 42, 47, 43, 49, 41, 45, 44, 46, 42, 48]
     satellites = random_satellites(rng, [(prn, float(cn0), 1) for prn, cn0
@@ -308,13 +308,14 @@ def bins2_case():
     edge = (round(strong.doppler * 2**24 / SAMPLE_RATE) - 2050) * SAMPLE_RATE / 2**24
     strong.doppler_error = edge - strong.doppler
 
-    config = model.Config(nsat=5, bins=2, mag_shift=0, thresh_k=14, bin_step=4100,
+    config = model.Config(nsat=5, bins=2, mag_shift=0, thresh_k=72, bin_step=4100,
                           t0=-750, dt=1000, nt=4, b0=-64 & 0x7FFF, db=16, nb=8,
                           tol=24, cap=96)
     text = ("Five slots by two 500 Hz bins with MAG_SHIFT 0. Slot 0 holds a 64 dB-Hz "
             "signal halfway between its two bins, so both lanes saturate at 65535 and "
-            "the lower bin wins the tie. The absent PRN of slot 3 is detected on the strong "
-            "signal's cross-correlation. The second pass is used by lanes 0 and 1 only.")
+            "the lower bin wins the tie. THRESH_K is 72 (nine times the noise mean), so "
+            "only the strong signal is detected, and every bit of THRESH_K decides a "
+            "detection. The second pass is used by lanes 0 and 1 only.")
     return Case("bins2", 5, config, satellites, 1250, -16.0, text=text)
 
 

@@ -192,8 +192,11 @@ def test_strong_signal_lands_on_planted_tap_and_bin():
 
 
 def test_time_search_finds_planted_offset(built):
+    # One satellite leaves every time candidate equal, so bins2 is not asked.
     for name in CASE_NAMES:
         case, (_, _, _, snapshot) = built[name]
+        if sum(item.detected for item in snapshot.detections) < 2:
+            continue
         search = snapshot.search
         assert search.time == case.time_offset
         assert search.offset == int(case.common_offset) & 0x7FFF

@@ -1,6 +1,6 @@
 // Top level of the acquisition engine.
 module acq_top #(
-  parameter int TAPS = 32
+  parameter int TAPS = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
