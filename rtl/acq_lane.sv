@@ -238,7 +238,10 @@ module acq_lane #(
   end
 
   // TAP ACCUMULATORS
+  // The dump select is copied once for every two taps, so that each copy
+  // drives 60 flops and stays out of the accumulate loop's critical path.
   logic               dump;
+  logic [PAIRS-1:0]   dump_tap;
   logic signed [14:0] acc_i [TAPS];             // half of the in-phase correlation
   logic signed [14:0] acc_q [TAPS];
 
@@ -255,13 +258,13 @@ module acq_lane #(
 
     if (k < TAPS - 2) begin : g_shift
       always_ff @(posedge gclk) begin
-        acc_i[k] <= dump ? acc_i[k+2] : next_i;
-        acc_q[k] <= dump ? acc_q[k+2] : next_q;
+        acc_i[k] <= dump_tap[k/2] ? acc_i[k+2] : next_i;
+        acc_q[k] <= dump_tap[k/2] ? acc_q[k+2] : next_q;
       end
     end else begin : g_top
       always_ff @(posedge gclk) begin
-        acc_i[k] <= dump ? 15'sd0 : next_i;
-        acc_q[k] <= dump ? 15'sd0 : next_q;
+        acc_i[k] <= dump_tap[k/2] ? 15'sd0 : next_i;
+        acc_q[k] <= dump_tap[k/2] ? 15'sd0 : next_q;
       end
     end
   end
@@ -286,10 +289,12 @@ module acq_lane #(
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       dump <= 1'b1;
+      dump_tap <= '1;
       wb_active <= 1'b0;
       wb_cycle <= 5'd0;
     end else if (acc_end) begin
       dump <= 1'b1;
+      dump_tap <= '1;
       wb_active <= 1'b1;
       wb_cycle <= 5'd0;
     end else begin
@@ -298,6 +303,7 @@ module acq_lane #(
       end
       if (wb_cycle == 5'(PAIRS - 1)) begin
         dump <= 1'b0;
+        dump_tap <= '0;
       end
       if (wb_cycle == 5'(PAIRS + 3)) begin
         wb_active <= 1'b0;
@@ -315,6 +321,9 @@ module acq_lane #(
   end
 
   // MAGNITUDE
+  // A local copy of the shift, static through a snapshot, keeps the
+  // sequencer's register off the magnitude paths of all eight lanes.
+  logic [3:0]  mag_shift_q;
   logic [14:0] mag_even;
   logic [14:0] mag_odd;
   logic [14:0] hold_even;
@@ -324,7 +333,7 @@ module acq_lane #(
     .clk       (gclk),
     .half_i    (acc_i[0]),
     .half_q    (acc_q[0]),
-    .mag_shift (mag_shift),
+    .mag_shift (mag_shift_q),
     .mag_out   (mag_even)
   );
 
@@ -332,9 +341,13 @@ module acq_lane #(
     .clk       (gclk),
     .half_i    (acc_i[1]),
     .half_q    (acc_q[1]),
-    .mag_shift (mag_shift),
+    .mag_shift (mag_shift_q),
     .mag_out   (mag_odd)
   );
+
+  always_ff @(posedge gclk) begin
+    mag_shift_q <= mag_shift;
+  end
 
   always_ff @(posedge gclk) begin
     hold_even <= mag_even;

@@ -390,10 +390,20 @@ module acq_top #(
   );
 
   // CODE GENERATORS
+  // Generators, lanes, detection and time search each take the core reset
+  // through a synchronizer of their own, placed among their flops, so that
+  // no reset net spans the outline in one cycle.
+  logic gen_rst_sync_n;
+
+  acq_reset_sync u_gen_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (gen_rst_sync_n)
+  );
 
   acq_code_gen u_gen0 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[0]),
@@ -406,7 +416,7 @@ module acq_top #(
 
   acq_code_gen u_gen1 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[1]),
@@ -419,7 +429,7 @@ module acq_top #(
 
   acq_code_gen u_gen2 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[2]),
@@ -432,7 +442,7 @@ module acq_top #(
 
   acq_code_gen u_gen3 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[3]),
@@ -445,7 +455,7 @@ module acq_top #(
 
   acq_code_gen u_gen4 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[4]),
@@ -458,7 +468,7 @@ module acq_top #(
 
   acq_code_gen u_gen5 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[5]),
@@ -471,7 +481,7 @@ module acq_top #(
 
   acq_code_gen u_gen6 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[6]),
@@ -484,7 +494,7 @@ module acq_top #(
 
   acq_code_gen u_gen7 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (gen_rst_sync_n),
     .en          (gen_en),
     .test_en     (scan_en),
     .shadow_we   (gen_shadow_we[7]),
@@ -503,12 +513,21 @@ module acq_top #(
   );
 
   // LANES
+  logic [7:0] lane_rst_sync_n;
+
+  for (genvar l = 0; l < 8; l++) begin : g_lane_rst
+    acq_reset_sync u_lane_rst (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .rst_n_out (lane_rst_sync_n[l])
+    );
+  end
 
   acq_lane #(
     .TAPS (TAPS)
   ) u_lane0 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[0]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (w_valid),
@@ -539,7 +558,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane1 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[1]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (w_valid),
@@ -570,7 +589,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane2 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[2]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (w_valid),
@@ -601,7 +620,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane3 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[3]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (w_valid),
@@ -632,7 +651,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane4 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[4]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (e_valid),
@@ -663,7 +682,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane5 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[5]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (e_valid),
@@ -694,7 +713,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane6 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[6]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (e_valid),
@@ -725,7 +744,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_lane7 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (lane_rst_sync_n[7]),
     .en        (lane_en),
     .test_en   (scan_en),
     .valid     (e_valid),
@@ -753,12 +772,26 @@ module acq_top #(
   );
 
   // DETECTION AND TIME SEARCH
+  logic detect_rst_sync_n;
+  logic search_rst_sync_n;
+
+  acq_reset_sync u_detect_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (detect_rst_sync_n)
+  );
+
+  acq_reset_sync u_search_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (search_rst_sync_n)
+  );
 
   acq_detect #(
     .TAPS (TAPS)
   ) u_detect (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (detect_rst_sync_n),
     .start       (det_start),
     .pass        (det_pass),
     .bins_log2   (bins_log2),
@@ -792,7 +825,7 @@ module acq_top #(
     .TAPS (TAPS)
   ) u_time_search (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (search_rst_sync_n),
     .test_en       (scan_en),
     .ts_we         (ts_we),
     .ts_slot       (ts_slot),
