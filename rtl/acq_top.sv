@@ -129,6 +129,7 @@ module acq_top #(
   logic [23:0]    lane_freq;
   logic [3:0]     mag_shift;
   logic           lane_sum_valid;
+  logic [7:0]     lane_sums_ready;
   logic [7:0]     ro_en;
   logic [7:0]     ro_addr;
   logic [8*64-1:0] ro_rdata;
@@ -542,7 +543,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[0]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (lane_sum_valid),
+    .sum_valid (lane_sums_ready[0]),
     .best      (lane_best[16*0 +: 16]),
     .best_tap  (lane_best_tap[5*0 +: 5]),
     .second    (lane_second[16*0 +: 16]),
@@ -573,7 +574,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[1]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[1]),
     .best      (lane_best[16*1 +: 16]),
     .best_tap  (lane_best_tap[5*1 +: 5]),
     .second    (lane_second[16*1 +: 16]),
@@ -604,7 +605,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[2]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[2]),
     .best      (lane_best[16*2 +: 16]),
     .best_tap  (lane_best_tap[5*2 +: 5]),
     .second    (lane_second[16*2 +: 16]),
@@ -635,7 +636,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[3]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[3]),
     .best      (lane_best[16*3 +: 16]),
     .best_tap  (lane_best_tap[5*3 +: 5]),
     .second    (lane_second[16*3 +: 16]),
@@ -666,7 +667,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[4]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[4]),
     .best      (lane_best[16*4 +: 16]),
     .best_tap  (lane_best_tap[5*4 +: 5]),
     .second    (lane_second[16*4 +: 16]),
@@ -697,7 +698,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[5]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[5]),
     .best      (lane_best[16*5 +: 16]),
     .best_tap  (lane_best_tap[5*5 +: 5]),
     .second    (lane_second[16*5 +: 16]),
@@ -728,7 +729,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[6]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[6]),
     .best      (lane_best[16*6 +: 16]),
     .best_tap  (lane_best_tap[5*6 +: 5]),
     .second    (lane_second[16*6 +: 16]),
@@ -759,7 +760,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[7]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
-    .sum_valid (),
+    .sum_valid (lane_sums_ready[7]),
     .best      (lane_best[16*7 +: 16]),
     .best_tap  (lane_best_tap[5*7 +: 5]),
     .second    (lane_second[16*7 +: 16]),
@@ -770,6 +771,9 @@ module acq_top #(
     .ro_addr   (ro_addr),
     .ro_rdata  (ro_rdata[64*7 +: 64])
   );
+
+  // The lanes run in step, so their summaries are ready in the same cycle.
+  assign lane_sum_valid = &lane_sums_ready;
 
   // DETECTION AND TIME SEARCH
   logic detect_rst_sync_n;

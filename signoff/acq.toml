@@ -42,6 +42,12 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock domain to another; they are transparent in functional mode and hold the last bit of the earlier domain for half a cycle in shift."
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

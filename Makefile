@@ -1,0 +1,142 @@
+DESIGN := acq_top
+# The RTL's own TAPS unless a study names another.
+TAPS ?= $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/acq_top.sv)
+SCAN_STITCH ?= 1
+
+# MACHINE
+# Every run takes at most eight threads, pinned to the same cores.
+CPUS ?= 0-7
+THREADS ?= 8
+PIN := taskset -c $(CPUS)
+
+# PATHS
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD := $(CURDIR)/build/flow
+SYNTH_DIR := $(BUILD)/synth
+ORFS_WORK := $(BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+REPORTS := $(BUILD)/reports
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC ?= constraints/func.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# LIBRARIES
+# Slow corner, LVT first.
+VTS := LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+# Scan flops and the repair of placement take the cell area past that of the synthesized netlist, on which
+# the outline is sized. The floorplan check allows this many points of utilization either way.
+UTILIZATION_MARGIN := 6
+
+# The platform's list plus DFFHQx4, which has no scan twin. It goes on make's command line, because the
+# platform overwrites the variable.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+include tools/tools.mk
+-include ci.mk
+
+# FLOW
+# The stock flow starts from our netlist, and -o keeps it from synthesizing again.
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS="$(DONT_USE)" \
+  SCAN_STITCH=$(SCAN_STITCH) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place equivalence picture timing check-floorplan clean-flow
+
+# SYNTHESIS
+# The stamp changes with TAPS, so a new value synthesizes again.
+TAPS_STAMP := $(SYNTH_DIR)/taps
+$(shell mkdir -p $(SYNTH_DIR) && (echo $(TAPS) | cmp -s - $(TAPS_STAMP) || echo $(TAPS) > $(TAPS_STAMP)))
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(TAPS_STAMP)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(TAPS))
+	tclsh scripts/cells_by_unit.tcl $@ $(LEFS) > $(SYNTH_DIR)/cells_by_unit.txt
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# make's -o hides a new netlist from the stock flow, so its own results of the old one go first.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(DESIGN).v
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_*
+	cp $< $@
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+
+# FLOORPLAN AND POWER GRID
+# The stock flow does not follow every hook, so a stage starts clean whenever its inputs change.
+FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+PLACE_FILES := flow/lane_cells.tcl flow/scan_stitch.tcl flow/place_gate.tcl flow/write_def.tcl
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_FILES) $(FLOW_SDC)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/pin_order.txt $(BUILD)/pin_order.txt
+
+# PLACEMENT
+place: $(BUILD)/placed.def
+
+# The placed design must have no unconstrained endpoint, no constraint that matches nothing, no illegal macro
+# and no loose supply before its DEF is written.
+# Likewise for the choice of scan stitching.
+STITCH_STAMP := $(BUILD)/scan_stitch
+$(shell mkdir -p $(BUILD) && (echo $(SCAN_STITCH) | cmp -s - $(STITCH_STAMP) || echo $(SCAN_STITCH) > $(STITCH_STAMP)))
+
+$(BUILD)/placed.def: $(RESULTS)/2_floorplan.odb $(PLACE_FILES) $(STITCH_STAMP)
+	$(ORFS) clean_place
+	$(ORFS) place
+	LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" DATABASE=$(RESULTS)/3_place.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/place_gate.tcl > $(LOGS)/place_gate.log 2>&1 \
+	  || { grep -h FAIL $(LOGS)/place_gate.log | head -40; tail -3 $(LOGS)/place_gate.log; exit 1; }
+	tail -1 $(LOGS)/place_gate.log
+	DATABASE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl \
+	  > $(LOGS)/write_def.log 2>&1 || { tail $(LOGS)/write_def.log; exit 1; }
+
+# CHECKS
+# The flow's routing layers come from its own settings.
+check-floorplan: $(BUILD)/placed.def
+	DEF_FILE=$< LEF_FILES="$(LEFS)" UTILIZATION_MARGIN=$(UTILIZATION_MARGIN) \
+	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
+	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# TIMING
+# Worst setup slack by path class after placement, at the slow corner with the project's constraints.
+timing: $(REPORTS)/timing_place.txt
+
+$(REPORTS)/timing_place.txt: $(BUILD)/placed.def
+	mkdir -p $(REPORTS)
+	LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" DATABASE=$(RESULTS)/3_place.odb SDC_FILE=$(abspath $(FLOW_SDC)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$@ $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) \
+	  flow/timing_report.tcl > $(LOGS)/timing_report.log 2>&1 || { tail $(LOGS)/timing_report.log; exit 1; }
+	head -30 $@
+
+# EQUIVALENCE
+equivalence: $(BUILD)/placed.def
+	$(call equivalence,$(RESULTS)/3_place.odb)
+
+# PICTURE
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/placed.def flow/picture.tcl
+	LEF_FILES="$(LEFS)" DEF_FILE=$< IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail $(LOGS)/picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(BUILD)/placed.def

@@ -1,0 +1,160 @@
+# SCAN CHAINS
+# Twelve chains of equal length, stitched by location after global placement. The core_clk flops are taken in
+# columns 10 um wide, up one column and down the next, and cut into the chains. The few fe_clk and ring_clk
+# flops go into the chain that passes where they stand, as one run each, away from its ends. A chain thus
+# starts and ends on core_clk and only passes between core_clk and one other clock, crossings that the
+# constraints already bound, with a lockup latch on the earlier flop's clock. The scan flops have only QN, so
+# each stage inverts the shifted data.
+source [file join [file dirname [info script]] geometry.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 12
+set column_width [acq_dbu 10.0]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# FLOPS BY CLOCK
+foreach clock {core_clk fe_clk ring_clk} {
+  set flops($clock) {}
+}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [lindex [lmap reaching [get_property $pin clocks] { get_name $reaching }] 0]
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $column_width}]
+  lappend flops($clock) [list $column [expr {$column % 2 ? -$y : $y}] $inst $x]
+}
+foreach clock {core_clk fe_clk ring_clk} {
+  set flops($clock) [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]]
+}
+set total [expr {[llength $flops(core_clk)] + [llength $flops(fe_clk)] + [llength $flops(ring_clk)]}]
+puts "Scan stitch: $total flops in $chain_count chains"
+
+# CHAIN OF EACH OTHER CLOCK
+# The chain whose share of the core order holds the core flop nearest the group's mean x.
+foreach clock {fe_clk ring_clk} {
+  set host($clock) -1
+  if {![llength $flops($clock)]} continue
+  set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops($clock) { lindex $flop 3 }]] / [llength $flops($clock)]}]
+  set best ""
+  set index 0
+  foreach flop $flops(core_clk) {
+    set distance [expr {abs([lindex $flop 3] - $mean)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set host($clock) [expr {$nearest * $chain_count / [llength $flops(core_clk)]}]
+}
+
+# ORDER OF EACH CHAIN
+set order {}
+set taken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  set guests {}
+  foreach clock {fe_clk ring_clk} {
+    if {$host($clock) == $chain} {
+      lappend guests $clock
+      incr length -[llength $flops($clock)]
+    }
+  }
+  set members [lmap flop [lrange $flops(core_clk) $taken [expr {$taken + $length - 1}]] { list core_clk [lindex $flop 2] }]
+  incr taken $length
+  foreach clock $guests {
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops($clock) { lindex $flop 3 }]] / [llength $flops($clock)]}]
+    set at 1
+    set best ""
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      lassign [[lindex $members $index 1] getLocation] x
+      if {$best eq "" || abs($x - $mean) < $best} {
+        set best [expr {abs($x - $mean)}]
+        set at $index
+      }
+    }
+    set members [linsert $members $at {*}[lmap flop $flops($clock) { list $clock [lindex $flop 2] }]]
+  }
+
+  # A chain must not end on the first stage of a synchronizer.
+  if {[string match *meta_q* [[lindex $members end 1] getName]]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  lappend order $members
+}
+
+# PORT NETS
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# An output that the RTL ties low loses its tie cell, once nothing else uses the cell.
+proc free_output {name} {
+  set net [port_net $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach pin [$tie getITerms] {
+      if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
+        incr used
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  return $net
+}
+
+# CHAINS
+set latches 0
+set chain 0
+foreach members $order {
+  set net [port_net "scan_in\[$chain\]"]
+  set previous_clock ""
+  set previous_flop ""
+  set index 0
+  foreach member $members {
+    lassign $member clock flop
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$index"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${index}_q"]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$flop getLocation]
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+    set previous_clock $clock
+    set previous_flop $flop
+    incr index
+  }
+  set output [free_output "scan_out\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$previous_flop getLocation]
+  $buffer setPlacementStatus PLACED
+  incr chain
+}
+puts "Scan stitch: $latches lockup latches"
+
+# New latches and buffers take their supplies by the grid's rules.
+global_connect
