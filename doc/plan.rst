@@ -354,3 +354,71 @@ Memories
 
 All RAMs are single port on core_clk, and their outputs are registered in the
 wrapper before any logic.
+
+Cells and area
+--------------
+
+The plan's estimate was 19,000 + 1,152 × ``TAPS`` cells. The first synthesis
+counted 85,491 cells at 32 taps, 79,935 at 28 and 74,210 at 24 (runs S1 and
+S2), so ``TAPS`` is 24, the accepted value nearest the planned 50,000. The
+lanes are 70% of the cells. The time search, detection and sequencer are each
+two to three times their estimates, mostly in load-enable muxes, since the
+kit's flops have no enable.
+
+The outline follows from the synthesized area at 50% utilization:
+
+- cells 10,797 um2 and macros 9,217 um2 (13 × 702.2 + 87.8)
+- core area 2 × 20,014 = 40,028 um2, and at 6:1 a core of 501.12 × 79.92 um
+- a ring of 2.16 um (eight rows) between core and die gives a die of
+  505.44 × 84.24 um
+
+Scan flops and placement repair take the utilization to 54.5% (run P3).
+
+Floorplan
+---------
+
+The block sits between the front end (north) and the processor (south), which
+fix its height, so the lanes are laid side by side along the 505 um width.
+
+- Centre column: the five capture RAMs and the descriptor RAM stand in one row
+  along the north edge, in pairs back to back so that every pin edge faces a
+  channel, next to the sample pins. The column is the RAMs' 98.2 um plus two
+  inner channels of 20 um and two edge channels of 6 um, 150.2 um. The
+  sequencer, generators, crossbar, detection, time search, ring node and
+  results fill the rest of the column.
+- Lanes: lanes 0 to 3 west and 4 to 7 east of the column, each in a slice of
+  (501.12 − 150.2) / 8 = 43.9 um with a region guide for its cells. Each lane
+  RAM stands on the south edge of its slice with its pins (west edge, M4)
+  facing the lane's logic: MY in the west half and R0 in the east half, never
+  rotated. The outermost RAMs are flush with the core edge, since rows under
+  14 um beside a macro get no taps.
+- The broadcast runs east and west above the lane RAMs, two register stages
+  each way, so each stage covers at most about 240 um.
+- Pins are placed by script from the interface tables: north at the centre
+  for the samples, south at the centre for the result stream and scan, with
+  ``core_clk`` at the middle of the south edge, the ring in on the west edge
+  and out on the east edge.
+- Power: M1 and M2 rails, M5 and M6 straps with M7 above, an M5 grid over each
+  RAM's M4 pins, and an M8 and M9 mesh with the supply pins on M9. Signals stay
+  on M1 to M7.
+
+Timing budget
+-------------
+
+``core_clk`` has 1,000 ps, less 30 ps of setup uncertainty and 5% derates, so
+about 920 ps for clock to output, logic and setup on a register path at SS.
+
+- The tap accumulate is a one-cycle loop: a 4:1 select of the pair sums, a
+  15-bit add and the dump select. At placement it has 1.8 ps to spare (P3).
+- RAM outputs are registered in the wrapper before any logic. The fakeram view
+  gives 218 ps clock to output, 240 ps with the 10% derate for a typical-only
+  view, and 50 ps setup and hold at every input pin; those figures are
+  estimates.
+- South: the result outputs come straight from registers, and the 450 ps output
+  delay leaves about 500 ps. ``res_tready`` (500 ps input delay) drives the
+  output and skid load enables in the same cycle; only a registered ready goes
+  on to the packet logic.
+- North: 24 ns of input delay in the 61.094 ns ``fe_clk`` period. Ring: 5.0 ns
+  in and 5.5 ns out of 10 ns.
+- Every crossing and asynchronous reset input has a 1.0 ns maximum delay with
+  its hold check removed.
