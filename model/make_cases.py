@@ -269,7 +269,7 @@ def passes_case(taps):
         satellites[slot] = place_slip(rng, wanted, taps, pairing, steps)
 
     config = model.Config(nsat=16, bins=1, mag_shift=1, thresh_k=14, bin_step=2050,
-                          t0=-750, dt=1000, nt=4, b0=-48 & 0x7FFF, db=16, nb=8,
+                          t0=-1750, dt=1000, nt=4, b0=-48 & 0x7FFF, db=16, nb=8,
                           tol=24, cap=96)
     text = ("Sixteen slots by one bin, so two passes of eight generators, each lane with "
             "its own PRN and code phase. Code rate offsets follow the Doppler except in "
