@@ -39,6 +39,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# SIMULATION
+# Four states, from X, with the cell models' delays and timing checks off.
+SIM_EXE := /usr/local/bin/poppy
+SIMULATE = $(PIN) $(SIM_EXE) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1
+
 # PRESENCE
 .PHONY: tools-present
 tools-present:
