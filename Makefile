@@ -140,3 +140,100 @@ doc/layout.png: $(BUILD)/placed.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/placed.def
+
+# OWN SIGN-OFF CHECKS
+# Checks of targets that the sign-off command does not measure. They read the routed database once it
+# exists, else the placed one, and never rebuild the flow.
+CHECKS := $(CURDIR)/build/checks
+CHECK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+CHECK_NETLIST = $(CHECKS)/$(basename $(notdir $(CHECK_DB))).v
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+CELL_MODELS := $(CHECKS)/cells.v models/asap7_icg.v models/fakeram_256x64.v models/fakeram7_64x28.v
+OWN_CHECKS := scan-check reset-check vt-check util-check
+SLVT_LIMIT_PCT := 35
+STARTING_UTILIZATION_PCT := 50
+OUTLINE_ASPECT := 6
+
+.PHONY: own-checks $(OWN_CHECKS) check-netlist
+
+# Every check runs, also after an earlier one failed, and the last line counts them.
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    failures="$$failures $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "Failed checks:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The database is not a prerequisite, so that no check starts the layout flow. Its netlist is written afresh.
+check-netlist:
+	@test -f $(CHECK_DB) || { echo "$(CHECK_DB) does not exist"; exit 1; }
+	mkdir -p $(CHECKS)
+	DATABASE=$(CHECK_DB) NETLIST=$(CHECK_NETLIST) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) \
+	  scripts/scan_check_netlist.tcl > $(CHECKS)/netlist.log 2>&1 || { tail $(CHECKS)/netlist.log; exit 1; }
+
+# Cell functions from the slow Liberty files. They leave out the clock gate, which has a model of its own.
+$(CHECKS)/cells.v: $(SYNTH_LIBS)
+	mkdir -p $(CHECKS)
+	$(PIN) yosys -q -p "$(foreach lib,$(SYNTH_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.body" \
+	  > $(CHECKS)/cells.log 2>&1 || { tail $(CHECKS)/cells.log; exit 1; }
+	{ echo '`timescale 1ns / 1ps'; cat $@.body; } > $@
+	rm $@.body
+
+# SCAN SHIFT
+# SCAN_FAULT=swap or cut runs the check on a copy of the netlist with a broken chain, and must fail.
+SCAN_FAULT ?=
+SCAN_NETLIST = $(if $(SCAN_FAULT),$(CHECKS)/scan_fault_$(SCAN_FAULT).v,$(CHECK_NETLIST))
+
+scan-check: check-netlist $(CHECKS)/cells.v
+	$(if $(SCAN_FAULT),python3 scripts/scan_check.py $(CHECK_NETLIST) --chains $(CHECKS)/chains.txt \
+	  --fault $(SCAN_FAULT) --faulty-netlist $(SCAN_NETLIST) > $(CHECKS)/scan_fault.log && grep fault $(CHECKS)/scan_fault.log)
+	printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) scripts/scan_check_tb.sv > $(CHECKS)/scan.f
+	@python3 scripts/scan_check.py $(SCAN_NETLIST) --chains $(CHECKS)/chains.txt; traced=$$?; \
+	$(SIMULATE) -f $(CHECKS)/scan.f --top scan_check_tb +chains=$(CHECKS)/chains.txt > $(CHECKS)/scan.log 2>&1; \
+	simulated=$$?; \
+	grep -v 'has no time unit' $(CHECKS)/scan.log | tail -40; \
+	test $$traced -eq 0 && test $$simulated -eq 0 && grep -qx 'SCAN PASS' $(CHECKS)/scan.log
+
+# RESET
+# The synthesized netlist by default. RESET_SOURCE=rtl takes RESET_RTL instead (RTL_FILES unless named), and
+# RESET_SOURCE=final the netlist of CHECK_DB.
+RESET_SOURCE ?= synth
+RESET_RTL ?= $(RTL_FILES)
+RESET_NETLIST = $(if $(filter final,$(RESET_SOURCE)),$(CHECK_NETLIST),$(SYNTH_NETLIST))
+RESET_FILES = $(if $(filter rtl,$(RESET_SOURCE)),$(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) $(RESET_RTL),$(CELL_MODELS) $(RESET_NETLIST))
+
+reset-check: $(CHECKS)/cells.v $(if $(filter final,$(RESET_SOURCE)),check-netlist)
+	@test -f $(RESET_NETLIST) || { echo "$(RESET_NETLIST) does not exist"; exit 1; }
+	printf '%s\n' $(RESET_FILES) tests/reset_check/reset_check_tb.sv > $(CHECKS)/reset.f
+	@$(SIMULATE) -f $(CHECKS)/reset.f --top reset_check_tb > $(CHECKS)/reset.log 2>&1; status=$$?; \
+	grep -v 'has no time unit' $(CHECKS)/reset.log | tail -12; \
+	test $$status -eq 0 && grep -qx 'RESET PASS' $(CHECKS)/reset.log
+
+# THRESHOLD VOLTAGE
+# VT_FAULT=1 makes every RVT cell SLVT in memory, and the check must fail.
+vt-check:
+	@test -f $(CHECK_DB) || { echo "$(CHECK_DB) does not exist"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(CHECK_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) VT_FAULT=$(VT_FAULT) \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/vt_check.tcl > $(CHECKS)/vt.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/vt.log; exit $$status
+
+# UTILIZATION
+# The outline is sized on the synthesized netlist, and the placed figure is reported beside it.
+UTIL_DB ?= $(RESULTS)/3_place.odb
+
+util-check:
+	@test -f $(UTIL_DB) || { echo "$(UTIL_DB) does not exist"; exit 1; }
+	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) does not exist"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(UTIL_DB) SYNTH_NETLIST=$(SYNTH_NETLIST) UTILIZATION_PCT=$(STARTING_UTILIZATION_PCT) \
+	  ASPECT=$(OUTLINE_ASPECT) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/util_check.tcl \
+	  > $(CHECKS)/util.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/util.log; exit $$status
