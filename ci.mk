@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Every step runs, also after an earlier one failed, and the last line counts them.
-CI_STEPS := ci-model ci-bench ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-model ci-bench ci-place ci-equivalence ci-early ci-floorplan ci-own-checks
 CI_PLACED_DEF := build/flow/placed.def
 
 .PHONY: ci $(CI_STEPS)
@@ -43,3 +43,7 @@ ci-early:
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+# OWN CHECKS ON THE PLACED LAYOUT
+ci-own-checks:
+	$(MAKE) --no-print-directory own-checks
