@@ -438,6 +438,11 @@ Results leave as AXI4-Stream packets on ``res_*``. A beat passes in each cycle
 where ``res_tvalid`` and ``res_tready`` are both high. ``res_tdata`` and
 ``res_tlast`` hold while ``res_tvalid`` is high and ``res_tready`` low.
 
+Back-pressure loses nothing. While ``res_tready`` is low the packets wait, and
+the snapshot stalls at the end of a pass until the satellite packets of the
+pass before have been taken, so a long stall lengthens the snapshot but never
+drops or reorders a result.
+
 Every packet starts with a header beat:
 
 .. list-table::
