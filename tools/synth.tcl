@@ -1,4 +1,3 @@
-# Words: output folder, then TAPS. Sources, libraries, constraints and threads come from the environment.
 lassign $argv out_dir taps
 file mkdir $out_dir
 
