@@ -1,4 +1,3 @@
-# Usage: tclsh cells_by_unit.tcl NETLIST LEF..
 # A unit is the first part of an instance path. Sizes come from the LEF files.
 lassign $argv netlist
 set lefs [lrange $argv 1 end]

@@ -1,5 +1,3 @@
-# Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with DEF_FILE, LEF_FILES and the flow's
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and UTILIZATION_MARGIN in the environment.
 foreach name {DEF_FILE LEF_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_floorplan: $name is not set"

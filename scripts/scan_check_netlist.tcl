@@ -1,3 +1,3 @@
-# Usage: with DATABASE and NETLIST in the environment. Physical cells have no function, so they stay out.
+# Physical cells have no function, so they stay out.
 read_db $::env(DATABASE)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)

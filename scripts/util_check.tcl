@@ -1,4 +1,3 @@
-# Usage: with DATABASE (placed), SYNTH_NETLIST, UTILIZATION_PCT and ASPECT in the environment.
 read_db $::env(DATABASE)
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,4 +1,3 @@
-# Usage: with DATABASE and SLVT_LIMIT_PCT (a percentage) in the environment, and VT_FAULT for the check's own test.
 read_db $::env(DATABASE)
 
 # The check's own test swaps every RVT cell for its SLVT twin, in memory only.
