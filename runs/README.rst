@@ -98,6 +98,17 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `m1_m2_mutants.rst`_
+   * - M3
+     - 24
+     - mutants (RTL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `m1_m2_mutants.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2). The placed design adds scan flops, repair buffers and taps.

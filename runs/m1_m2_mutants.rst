@@ -1,5 +1,5 @@
-M1, M2: mutants of the RTL
-==========================
+M1 to M3: mutants of the RTL
+============================
 
 M1 (``signoff run signoff/acq.toml --only coverage,mutants``) failed before any
 mutant was drawn: with no mutant on, every bench run failed on the time search
@@ -29,12 +29,19 @@ better tests, which catch them in the next draw:
   fell on an odd index, where the product was right. The passes case now wins
   at an even index.
 
-Three survivors remain, none visible at the ports:
+M3 (TAPS 24, after those changes) caught 27 of 30 over all modules and 19 of
+20 in control logic. The draw moved with the new reset synchronizers. Four
+survivors remain, and none changes what the ports show:
 
-- the test enable of a lane's clock gate stuck at 1 (the gate stays open, which
-  costs power and changes no output);
-- the reset term of the time search's gate enable stuck off (the gate is then
-  not forced open during a reset, which matters only from a power-up state with
-  the gate closed and a control flop set);
-- the reset of ``u_detect.s3_valid_q`` lost (it matters only when a core reset
-  meets a detection in its compare stage).
+- the test enable of a lane's clock gate stuck at 1: the gate stays open, which
+  costs power and changes no output;
+- the first stage of a lane's reset synchronizer never cleared: the lane leaves
+  reset one cycle early, while it is idle;
+- the reset term of the time search's gate enable stuck off: the gate is then
+  not forced open during a reset, which matters only from a power-up state
+  with the gate closed and a control flop set, a state that the testbench
+  cannot set from the ports;
+- the reset of ``u_detect.s3_valid_q`` lost: its only source,
+  ``s2_valid_q``, is cleared in the first cycle of any reset, and a reset
+  lasts at least two cycles, so no output can differ. The proof did not end
+  within its time, so the mutant stays a survivor.
