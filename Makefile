@@ -53,7 +53,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
   SCAN_STITCH=$(SCAN_STITCH) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place equivalence picture timing check-floorplan clean-flow
+.PHONY: synth floorplan place cts route final equivalence picture timing check-floorplan clean-flow
 
 # SYNTHESIS
 # The stamp changes with TAPS, so a new value synthesizes again.
@@ -107,6 +107,43 @@ $(BUILD)/placed.def: $(RESULTS)/2_floorplan.odb $(PLACE_FILES) $(STITCH_STAMP)
 	DATABASE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl \
 	  > $(LOGS)/write_def.log 2>&1 || { tail $(LOGS)/write_def.log; exit 1; }
 
+# CLOCK TREES
+CTS_FILES := flow/cts_pre.tcl flow/cts_post.tcl
+FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+cts: $(REPORTS)/clocks.txt
+
+$(RESULTS)/4_cts.odb: $(BUILD)/placed.def $(CTS_FILES)
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+# Skew and insertion delay of each clock at both corners
+CLOCK_REPORT = DATABASE=$< SDC_FILE=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$@ \
+  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl >> $(LOGS)/clock_report.log 2>&1 \
+  || { tail $(LOGS)/clock_report.log; exit 1; }
+
+$(REPORTS)/clocks.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl
+	mkdir -p $(REPORTS)
+	rm -f $(LOGS)/clock_report.log
+	printf "%-9s %-9s %-10s %6s %8s %8s %8s %8s\n" corner clock sinks count min mean max skew > $@
+	LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" CORNER_NAME=slow $(CLOCK_REPORT)
+	LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS)" CORNER_NAME=fast $(CLOCK_REPORT)
+	cat $@
+
+# ROUTING
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) route
+
+# FINAL DATABASE, DEF AND GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/layer_rc.tcl
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
 # CHECKS
 # The flow's routing layers come from its own settings.
 check-floorplan: $(BUILD)/placed.def
@@ -133,8 +170,8 @@ equivalence: $(BUILD)/placed.def
 # PICTURE
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/placed.def flow/picture.tcl
-	LEF_FILES="$(LEFS)" DEF_FILE=$< IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(RESULTS)/6_final.gds flow/picture.tcl
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail $(LOGS)/picture.log; exit 1; }
 
@@ -237,3 +274,13 @@ util-check:
 	@DATABASE=$(UTIL_DB) SYNTH_NETLIST=$(SYNTH_NETLIST) UTILIZATION_PCT=$(STARTING_UTILIZATION_PCT) \
 	  ASPECT=$(OUTLINE_ASPECT) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/util_check.tcl \
 	  > $(CHECKS)/util.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/util.log; exit $$status
+
+# SIGN-OFF
+# The whole layout from a clean checkout, the sign-off command, then the project's own checks on the final
+# database. Both run, and the target fails if either fails.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/acq.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

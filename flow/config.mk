@@ -47,5 +47,24 @@ ifneq ($(SCAN_STITCH),0)
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 endif
 
+# CLOCK TREE
+# One buffer size keeps the tree's stages alike at both corners. Timing is repaired in the hook, after the RAMs
+# have joined the trees and the port budgets have moved to the registers' mean arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC := $(SDC_FILE)
+
+# TIMING REPAIR
+# Every RAM input needs 50 ps of hold at each corner, and sign-off reads hold a little apart from the flow.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+# A detailed route that has not closed by then will not close by more rounds.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # REPORTS
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

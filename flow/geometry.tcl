@@ -9,6 +9,7 @@ set ::acq_halo 2.0
 set ::acq_edge_channel 6.0
 set ::acq_inner_channel 20.0
 set ::acq_lane_count 8
+set ::acq_pair_gap 0.024  ;# M4 spacing, since each RAM obstructs M4 to its edge
 
 proc acq_microns {dbu} {
   expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -87,7 +88,8 @@ proc acq_snap {value step} {
 }
 
 # North RAM row, west to east: {instance x orientation}, and the centres of the two inner channels.
-# Pairs stand back to back (R0 then MY), so every pin edge faces a channel. Positions are on the site grid.
+# Pairs stand back to back (R0 then MY), so every pin edge faces a channel. Positions are on the site grid, and
+# the two RAMs of a pair stand at least the M4 spacing apart.
 proc acq_north_row {} {
   lassign [acq_centre_span] x
   set x [expr {$x + $::acq_edge_channel}]
@@ -101,6 +103,9 @@ proc acq_north_row {} {
     lappend placed [list $inst $x $orient]
     set x [expr {$x + [lindex [acq_master_size $inst] 0]}]
     incr index
+    if {$index % 2} {
+      set x [expr {$x + $::acq_pair_gap}]
+    }
     if {$index % 2 == 0 && $index < [llength $row]} {
       lappend channels [expr {$x + $::acq_inner_channel / 2.0}]
       set x [expr {$x + $::acq_inner_channel}]

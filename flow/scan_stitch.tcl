@@ -79,9 +79,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [linsert $members $at {*}[lmap flop $flops($clock) { list $clock [lindex $flop 2] }]]
   }
 
-  # A chain must not end on the first stage of a synchronizer.
-  if {[string match *meta_q* [[lindex $members end 1] getName]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  # No run of one clock may end on the first stage of a synchronizer, which would then also feed a lockup
+  # latch or the chain's output. Such a flop trades places with the nearest other flop of its run.
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    lassign [lindex $members $index] clock flop
+    set next [lindex $members [expr {$index + 1}] 0]
+    if {$next eq $clock || ![string match *meta_q* [$flop getName]]} continue
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      lassign [lindex $members $other] other_clock other_flop
+      if {$other_clock ne $clock} break
+      if {![string match *meta_q* [$other_flop getName]]} {
+        set members [lreplace [lreplace $members $other $other [lindex $members $index]] $index $index [lindex $members $other]]
+        break
+      }
+    }
   }
   lappend order $members
 }
@@ -123,6 +134,16 @@ set latches 0
 set chain 0
 foreach members $order {
   set net [port_net "scan_in\[$chain\]"]
+
+  # The flow buffered the ports before the chains existed, so each chain input gets its buffer here.
+  set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$port_box xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+
   set previous_clock ""
   set previous_flop ""
   set index 0
