@@ -26,7 +26,7 @@ ci-model:
 
 # DESIGN DESCRIPTION AND TESTBENCH
 ci-bench:
-	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants -j 8
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 ci-place:

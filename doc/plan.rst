@@ -355,6 +355,16 @@ Memories
 All RAMs are single port on core_clk, and their outputs are registered in the
 wrapper before any logic.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it here: the first routed layout
+went through a whole sign-off run (SO1) and the fixes that its report called
+for all lay in the flow, not the RTL. At freeze the design has 74,155
+synthesized cells of 10,797 um2 and 14 macros of 9,217 um2, which give at 50%
+utilization and 6:1 a die of 505.44 × 84.24 um (42,578 um2) around a core of
+501.12 × 79.92 um. Later changes to the RTL go through an ECO.
+
 Cells and area
 --------------
 
