@@ -109,10 +109,50 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `m1_m2_mutants.rst`_
+   * - L1
+     - 24
+     - clock trees
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `l1_l3_layout.rst`_
+   * - L3
+     - 24
+     - GDS, whole sign-off SO1
+     - +37.7
+     - 0
+     - −31.8 (shift)
+     - 0 (6 edges over the derated capacity)
+     - 0
+     - 
+     - 12,739
+     - `l1_l3_layout.rst`_
+   * - L4
+     - 24
+     - GDS, whole sign-off W1
+     - +25.0
+     - 0
+     - +8.3
+     - 0 (4 edges over the derated capacity)
+     - 0
+     - 
+     - 12,741
+     - `w1_signoff.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
-macros (9,217 um2). The placed design adds scan flops, repair buffers and taps.
+macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
+as the sign-off command measures it, with scan flops and repair and hold
+buffers. Slack from L3 on is the sign-off command's, on extracted parasitics.
+DRC counts the router's markers and the kit deck's marker classes beyond a
+stock block's. A global route edge over the derated capacity that still has
+free tracks is not overflow.
 
 .. _s1_s2_synthesis.rst: s1_s2_synthesis.rst
 .. _p1_p3_placement.rst: p1_p3_placement.rst
 .. _m1_m2_mutants.rst: m1_m2_mutants.rst
+.. _l1_l3_layout.rst: l1_l3_layout.rst
+.. _w1_signoff.rst: w1_signoff.rst
