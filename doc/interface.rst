@@ -123,9 +123,13 @@ Samples
 A sample is taken at every rising edge of ``fe_clk`` where ``sample_valid`` is
 high and a capture is running. The front end delivers 2.046 Msps, but the
 capture takes a sample in any ``fe_clk`` cycle, for ``fe_clk`` periods down to
-8 ns. A capture takes the first 20,460 valid samples from the third ``fe_clk``
-edge after the core accepts the command, so a front end that starts once
-``STATUS.capture_busy`` reads 1 loses none.
+8 ns. The command reaches the front-end side through a two-flop synchronizer,
+and the packing register there stays empty until it arrives. Sample 0 of the
+snapshot is the first valid sample taken at or after the third ``fe_clk`` edge
+after the core accepts the command (the fourth when the command arrives within
+a flop's setup time of an edge), and the capture takes 20,460 valid samples from
+there. Samples before it are dropped, however many the front end has sent, so a
+front end that starts once ``STATUS.capture_busy`` reads 1 loses none.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +204,14 @@ any other length that carries this node's address does nothing and sets
 elsewhere is not checked. After its own reset the node decodes nothing until it
 has seen the frame bit low, so a frame cut by the reset is not decoded. Its
 remaining bytes are still forwarded, and reach the next node short, which drops
-them. A write to a read-only register does nothing and reports done.
+them, because every frame is exactly eight bytes. A write to a read-only
+register does nothing and reports done.
+
+``ring_out_frame`` and ``ring_out_data`` come straight from registers on
+``ring_clk``, because the next node samples them without a synchronizer. When
+``ring_rst_n`` is asserted, ``ring_out_frame`` falls at the second rising
+``ring_clk`` edge after it and never between edges. While ``ring_clk`` is
+stopped the outputs hold.
 
 The decision to refuse an access is taken when byte 2 arrives, and holds for the
 rest of the frame. A refused read returns zero data. A refused write does
@@ -427,9 +438,12 @@ Units: a delay unit is 2^-15 of a millisecond (one code period). A carrier NCO
 unit is 2.046 MHz / 2^24 (about 0.122 Hz). A code NCO unit is 2^-32 chip per
 sample.
 
-The G1, G2 and fraction fields give the replica's state at sample ``-TAPS``,
-that is ``TAPS`` samples before the first sample of the snapshot. Firmware
-chooses them so that the predicted code phase falls on tap ``TAPS/2``.
+Firmware writes into the G1, G2 and fraction fields the code state that its
+prediction gives for sample ``-TAPS/2``. The generator holds that state at sample
+``-TAPS``, so its replica runs ``TAPS/2`` samples ahead of the prediction and a
+signal that arrives as predicted peaks at tap ``TAPS/2``. Taps below ``TAPS/2``
+hold signals that arrive up to ``TAPS/2`` samples (``TAPS/4`` chips) earlier than
+predicted, and taps above it later ones.
 
 Results
 -------
@@ -486,7 +500,7 @@ Satellite packet (type 0x01, two payload beats):
      - best sum
    * - 1
      - 31:16
-     - second sum
+     - second peak
    * - 1
      - 36:32
      - tap of the best sum
@@ -626,7 +640,6 @@ at tap ``k``. At the end of each millisecond:
 After the tenth millisecond each lane reports, over its taps in order from 0:
 
 - best: the largest sum, at the lowest tap among equals
-- second: the largest sum of the other taps
 - left and right: the sums at the taps next to the best (0 beyond the ends)
 - total: the sum over all taps
 
@@ -637,7 +650,9 @@ The lanes of satellite ``s`` are combined:
 
 - best and its tap and bin: the largest lane best, at the lowest bin among
   equals
-- second: the largest of that lane's second and the other lanes' bests
+- second peak: the largest sum in any of the satellite's bins at a tap ``k``
+  more than one tap from the best tap ``T`` (``|k - T| > 1``). A sum beside the
+  best tap in another bin belongs to the same signal and is left out
 - noise sum: over the satellite's lanes, ``total - best - left - right``
 
 With ``N = BINS * (TAPS - 3)`` the satellite is detected when the slot is valid
@@ -692,7 +707,8 @@ other two running.
        refuses busy accesses and aborts a pending descriptor access.
        RAM contents are kept.
    * - ``ring_rst_n``
-     - The ring node stops forwarding and decoding, ``ring_out_frame`` is low,
+     - The ring node stops forwarding and decoding, ``ring_out_frame`` is low
+       from the second ``ring_clk`` edge on,
        its registers return to their reset values and a pending command or
        descriptor access is dropped. A capture or snapshot that the core is
        running goes on.

@@ -291,20 +291,19 @@ def lane_sums(increments):
 class LaneSummary:
     best: int
     tap: int
-    second: int
     left: int
     right: int
     total: int
+    sums: list
 
 
 def lane_summary(sums):
     sums = [int(value) for value in sums]
     tap = max(range(len(sums)), key=lambda index: (sums[index], -index))
-    others = sums[:tap] + sums[tap + 1:]
     return LaneSummary(
         best=sums[tap],
         tap=tap,
-        second=max(others),
+        sums=sums,
         left=sums[tap - 1] if tap > 0 else 0,
         right=sums[tap + 1] if tap + 1 < len(sums) else 0,
         total=sum(sums),
@@ -330,8 +329,9 @@ def detect(lanes, slot, config, taps):
     """Combine the summaries of one satellite's lanes, in bin order."""
     winner = max(range(len(lanes)), key=lambda index: (lanes[index].best, -index))
     best = lanes[winner]
-    second = max([best.second] + [lane.best for index, lane in enumerate(lanes)
-                                  if index != winner])
+    # Second peak: the largest sum in any bin more than one tap from the best tap.
+    second = max(value for lane in lanes for index, value in enumerate(lane.sums)
+                 if abs(index - best.tap) > 1)
     noise = sum(lane.total - lane.best - lane.left - lane.right for lane in lanes)
     cells = config.bins * (taps - 3)
     detected = int(bool(slot.valid) and 8 * best.best * cells >= config.thresh_k * noise)

@@ -91,7 +91,7 @@ def test_sums_saturate_at_full_scale():
 
 def test_summary_takes_lowest_tap_among_equals():
     summary = model.lane_summary([5, 9, 3, 9, 1])
-    assert (summary.best, summary.tap, summary.second) == (9, 1, 9)
+    assert (summary.best, summary.tap) == (9, 1)
     assert (summary.left, summary.right, summary.total) == (5, 3, 27)
     edge = model.lane_summary([8, 2, 1])
     assert (edge.left, edge.right) == (0, 2)
@@ -102,8 +102,27 @@ def test_detection_takes_lowest_bin_among_equals():
     config = model.Config(bins=2, thresh_k=8)
     slot = model.Slot(valid=1, delay=100)
     item = model.detect(lanes, slot, config, 24)
-    assert (item.best, item.bin, item.tap, item.second) == (7, 0, 1, 7)
+    assert (item.best, item.bin, item.tap, item.second) == (7, 0, 1, 1)
     assert item.noise == (11 - 7 - 1 - 2) + (10 - 7 - 0 - 1)
+
+
+def test_second_peak_leaves_out_the_best_tap_and_its_neighbours_in_every_bin():
+    # The same signal one bin away and one tap later is not a second peak.
+    strong = [0] * 32
+    strong[16] = 1000
+    beside = [0] * 32
+    beside[16], beside[17], beside[25] = 900, 500, 400
+    lanes = [model.lane_summary(values) for values in (strong, beside)]
+    item = model.detect(lanes, model.Slot(valid=1), model.Config(bins=2, thresh_k=8), 32)
+    assert (item.best, item.tap, item.bin, item.second) == (1000, 16, 0, 400)
+
+
+def test_second_peak_beside_a_wide_best():
+    values = [0] * 24
+    values[3], values[9], values[10], values[11] = 50, 80, 90, 100
+    lanes = [model.lane_summary(values)]
+    item = model.detect(lanes, model.Slot(valid=1), model.Config(bins=1, thresh_k=8), 24)
+    assert (item.best, item.tap, item.second) == (100, 11, 80)
 
 
 def test_delay_wraps_below_zero():
@@ -178,17 +197,21 @@ def test_double_and_missing_steps_in_passes(built):
         assert steps in make_cases.carry_pattern(slot, 32)[pairing]
 
 
-def test_strong_signal_lands_on_planted_tap_and_bin():
+# Descriptors hold the code state predicted for sample -TAPS/2, so the prediction
+# lies on tap TAPS/2 and a signal up to TAPS/2 samples early is still in the window.
+@pytest.mark.parametrize("offset", [-4, -3, 5])
+def test_strong_signal_lands_on_planted_tap_and_bin(offset):
     satellite = make_cases.Satellite(prn=8, cn0=50.0, doppler=1234.0, delay=20000,
                                      whole_ms=70, doppler_error=-510.0,
-                                     delay_error=-3 * make_cases.SAMPLE_DELAY_UNITS)
+                                     delay_error=offset * make_cases.SAMPLE_DELAY_UNITS)
     config = model.Config(nsat=1, bins=8, mag_shift=2, thresh_k=14, bin_step=2050,
                           nt=1, nb=1, cap=96)
     case = make_cases.Case("strong", 9, config, [satellite], 0, 0.0)
     for taps in model.ACCEPTED_TAPS:
         _, _, _, snapshot = make_cases.build(case, taps)
         item = snapshot.detections[0]
-        assert (item.tap, item.bin, item.detected) == (taps // 2 - 3, 2, 1)
+        assert (item.tap, item.bin, item.detected) == (taps // 2 + offset, 2, 1)
+        assert item.delay == 20000 + 16 * offset
 
 
 def test_time_search_finds_planted_offset(built):
@@ -266,4 +289,5 @@ def test_unused_lanes_still_run(built):
 def test_bins2_saturates_both_bins(built):
     _, (_, _, _, snapshot) = built["bins2"]
     item = snapshot.detections[0]
-    assert (item.best, item.second, item.bin) == (65535, 65535, 0)
+    assert (item.best, item.bin) == (65535, 0)
+    assert item.second < 65535
