@@ -114,9 +114,22 @@ Clocks and resets
 Each reset goes through its own ``acq_reset_sync`` in the top. Control flops
 use the synchronized reset synchronously. Datapath registers have no reset and
 are cleared by the sequencer where it matters. Port-facing handshake outputs
-(``res_tvalid``, ``ring_out_frame``, and the request and acknowledge of each
-crossing) are ANDed with the synchronized reset, so they drop at the assertion
-even with the clock stopped.
+(``res_tvalid``, and the request and acknowledge of each crossing) are ANDed
+with the synchronized reset, so they drop at the assertion even with the clock
+stopped. The DMA's receiver is reset with the core, and a crossing's receiver is
+a synchronizer, so neither sees the asynchronous edge as data.
+
+``ring_out_frame`` is the exception. The next node samples it on ``ring_clk``
+without a synchronizer while it keeps running, so a fall between clock edges
+could leave that node's decoder in a wrong state. The frame bit therefore comes
+straight from a register that has no reset. It copies the input stage, which is
+reset, so the frame bit falls at the second ``ring_clk`` edge after the reset is
+asserted, and the input stage has a whole cycle to settle first.
+
+The capture's run level reaches ``fe_clk`` through a synchronizer. The packing
+register's counters are held clear while it is low, so the first valid sample
+after it rises is sample 0 of the snapshot. Samples that the front end sends
+before that are dropped.
 
 Each domain's reset state reaches the other two through ``acq_sync``:
 
@@ -212,7 +225,9 @@ After the last pair of each millisecond the sequencer leaves a bubble of
 into two magnitude units and clears them behind. The lane RAM's
 read-modify-write issues reads on even and writes on odd cycles, one word of
 four taps every two cycles. During the tenth millisecond's write-back the peak
-finder watches the write data, so no read-back is needed.
+finder watches the write data, so no read-back is needed. It keeps the four
+largest sums of the lane with their taps, largest first and the lower tap first
+among equals, and merges the two taps of each cycle into that list.
 
 Lane RAM map: address ``{map, pass[3:0], word[2:0]}``, where ``map`` is bit 0 of
 the snapshot sequence number.
@@ -288,11 +303,18 @@ writes each lane's next carrier frequency (``freq_we``, ``freq[23:0]``) during
 the pass before, and the lane takes it with ``first``.
 
 Each lane holds its summary from the end of its tenth millisecond's write-back
-until the next one: ``best[15:0]``, ``best_tap[4:0]``, ``second[15:0]``,
-``left[15:0]``, ``right[15:0]`` and ``total[20:0]``, with a one-cycle
-``sum_valid`` at the end. The lane RAM has a read port for the map readout
-(``ro_en``, ``ro_addr[7:0]``, ``ro_rdata[63:0]`` on the wrapper's timing),
-which is used only while no snapshot runs.
+until the next one: ``best[15:0]``, ``best_tap[4:0]``, ``left[15:0]``,
+``right[15:0]`` and ``total[20:0]``, with a one-cycle ``sum_valid`` at the end.
+Detection drives ``peak_tap[4:0]`` to every lane with the satellite's best tap
+and then reads the satellite's lanes a second time. A lane's ``second[15:0]`` is
+the first entry of its list whose tap lies more than one tap from ``peak_tap``.
+A window of three taps holds at most three of the four entries, so that entry is
+the largest sum of the lane outside the window. Each lane copies ``peak_tap`` on
+the ungated clock, since its gate may be closed while the last pass is detected.
+``second`` is combinational from that copy and the list, so the path from the
+copy in the farthest lane back to detection takes one cycle. The lane RAM has a
+read port for the map readout (``ro_en``, ``ro_addr[7:0]``, ``ro_rdata[63:0]``
+on the wrapper's timing), which is used only while no snapshot runs.
 
 Packet sources (detection, time search and map readout) hand complete beats,
 headers included, to ``acq_results`` on valid/ready interfaces (``valid``,

@@ -17,6 +17,7 @@ module acq_detect #(
   input  logic [8*16-1:0] left,
   input  logic [8*16-1:0] right,
   input  logic [8*21-1:0] total,
+  output logic [4:0]      peak_tap,
   output logic            desc_req,
   output logic [5:0]      desc_addr,
   input  logic            desc_grant,
@@ -202,7 +203,11 @@ module acq_detect #(
   end
 
   // LANE SELECT
+  // The lanes are read twice: once for the summaries, then for their second peak against the best tap.
   logic        combine_run_q;
+  logic        second_run_q;
+  logic        best_known;
+  logic        tap_sent_q;       // peak_tap has reached the lanes' copies
   logic [2:0]  lane_q;
   logic [2:0]  bin_q;
   logic        bin_last;
@@ -210,34 +215,43 @@ module acq_detect #(
   logic        s1_first_q;
   logic        s1_last_q;
   logic [15:0] s1_best_q;
-  logic [15:0] s1_second_q;
   logic [15:0] s1_left_q;
   logic [15:0] s1_right_q;
   logic [20:0] s1_total_q;
   logic [4:0]  s1_tap_q;
   logic [2:0]  s1_bin_q;
+  logic        s2_valid_q;
+  logic        s2_last_q;
 
   assign bin_last = ({1'b0, bin_q} == bin_count - 4'd1);
+  assign best_known = s2_valid_q & s2_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       combine_run_q <= 1'b0;
+      second_run_q <= 1'b0;
+      tap_sent_q <= 1'b0;
       s1_valid_q <= 1'b0;
     end else begin
       s1_valid_q <= combine_run_q;
+      tap_sent_q <= best_known;
       if (state_q == NEXT) begin
         combine_run_q <= satellite_used;
+        second_run_q <= 1'b0;
+      end else if (tap_sent_q) begin
+        second_run_q <= 1'b1;
       end else if (bin_last) begin
         combine_run_q <= 1'b0;
+        second_run_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state_q == NEXT) begin
+    if (state_q == NEXT || tap_sent_q) begin
       lane_q <= lane_base_q[2:0];
       bin_q <= 3'd0;
-    end else if (combine_run_q) begin
+    end else if (combine_run_q || second_run_q) begin
       lane_q <= lane_q + 3'd1;
       bin_q <= bin_q + 3'd1;
     end
@@ -248,7 +262,6 @@ module acq_detect #(
       s1_first_q <= (bin_q == 3'd0);
       s1_last_q <= bin_last;
       s1_best_q <= best[16*lane_q +: 16];
-      s1_second_q <= second[16*lane_q +: 16];
       s1_left_q <= left[16*lane_q +: 16];
       s1_right_q <= right[16*lane_q +: 16];
       s1_total_q <= total[21*lane_q +: 21];
@@ -258,9 +271,7 @@ module acq_detect #(
   end
 
   // PEAKS AND NOISE
-  logic        s2_valid_q;
   logic        s2_first_q;
-  logic        s2_last_q;
   logic [17:0] s2_peak_sum_q;    // best + left + right
   logic [20:0] s2_total_q;
   logic        s3_valid_q;
@@ -268,7 +279,6 @@ module acq_detect #(
   logic        s3_last_q;
   logic [20:0] s3_noise_q;
   logic [15:0] peak_q;
-  logic [15:0] second_q;
   logic [4:0]  tap_q;
   logic [2:0]  bin_of_peak_q;
   logic [23:0] noise_q;
@@ -303,13 +313,6 @@ module acq_detect #(
         tap_q <= s1_tap_q;
         bin_of_peak_q <= s1_bin_q;
       end
-      if (s1_first_q) begin
-        second_q <= s1_second_q;
-      end else if (lane_wins) begin
-        second_q <= (peak_q > s1_second_q) ? peak_q : s1_second_q;
-      end else if (s1_best_q > second_q) begin
-        second_q <= s1_best_q;
-      end
     end
   end
 
@@ -324,6 +327,44 @@ module acq_detect #(
   always_ff @(posedge clk) begin
     if (s3_valid_q) begin
       noise_q <= (s3_first_q ? 24'd0 : noise_q) + {3'b000, s3_noise_q};
+    end
+  end
+
+  // SECOND PEAK
+  // Each lane copies peak_tap and selects its second combinationally from the copy, so the path from
+  // the farthest lane's copy back into lane_second_q takes one cycle and must stay shallow. The pass
+  // ends under the threshold products, before beat 1 of the packet, for up to eight bins.
+  logic [4:0]  peak_tap_q;
+  logic        second_valid_q;
+  logic        second_first_q;
+  logic [15:0] lane_second_q;
+  logic [15:0] second_q;
+
+  always_ff @(posedge clk) begin
+    if (best_known) begin
+      peak_tap_q <= tap_q;
+    end
+  end
+
+  assign peak_tap = peak_tap_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid_q <= 1'b0;
+    end else begin
+      second_valid_q <= second_run_q;
+    end
+  end
+
+  // No load enable here, which would add a mux behind the lane select.
+  always_ff @(posedge clk) begin
+    second_first_q <= bin_q == 3'd0;
+    lane_second_q <= second[16*lane_q +: 16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_valid_q && (second_first_q || lane_second_q > second_q)) begin
+      second_q <= lane_second_q;
     end
   end
 

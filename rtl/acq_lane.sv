@@ -18,6 +18,7 @@ module acq_lane #(
   input  logic        freq_we,
   input  logic [23:0] freq,
   input  logic [3:0]  mag_shift,
+  input  logic [4:0]  peak_tap,                  // best tap of the satellite, from detection
   output logic        sum_valid,
   output logic [15:0] best,
   output logic [4:0]  best_tap,
@@ -416,8 +417,16 @@ module acq_lane #(
   assign ro_rdata = ram_rdata;
 
   // PEAK SEARCH
+  // Detection sits up to half the die away. The copy of its peak_tap splits the way out from the
+  // window select and the way back, and it stays on the free-running clock because the gate may be
+  // closed while the last pass is detected.
   logic        peak_valid;
   logic [3:0]  peak_index;
+  logic [4:0]  peak_tap_q;
+
+  always_ff @(posedge clk) begin
+    peak_tap_q <= peak_tap;
+  end
 
   assign peak_valid = wb_active & wb_peak & (wb_cycle >= 5'd4) & (wb_cycle <= 5'(PAIRS + 3));
   assign peak_index = 4'(wb_cycle - 5'd4);
@@ -429,6 +438,7 @@ module acq_lane #(
     .pair_index (peak_index),
     .sum_even   (write_word[15:0]),
     .sum_odd    (write_word[31:16]),
+    .peak_tap   (peak_tap_q),
     .best       (best),
     .best_tap   (best_tap),
     .second     (second),

@@ -93,15 +93,19 @@ module acq_ring_node #(
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       in_frame_q <= 1'b0;
-      out_frame_q <= 1'b0;
     end else begin
       in_frame_q <= ring_in_frame;
-      out_frame_q <= in_frame_q;
     end
   end
 
+  // The neighbour samples the frame bit on ring_clk without a synchronizer, so it
+  // comes straight from a register and no reset reaches it between clock edges.
+  always_ff @(posedge ring_clk) begin
+    out_frame_q <= in_frame_q;
+  end
+
   assign ring_out_data = out_data_q;
-  assign ring_out_frame = out_frame_q & ring_rst_n;
+  assign ring_out_frame = out_frame_q;
 
   // FRAME TRACKING
   // byte_index_q numbers the byte in in_data_q, and holds the frame length in the

@@ -136,6 +136,7 @@ module acq_top #(
   logic [8*16-1:0] lane_best;
   logic [8*5-1:0]  lane_best_tap;
   logic [8*16-1:0] lane_second;
+  logic [4:0]      lane_peak_tap;
   logic [8*16-1:0] lane_left;
   logic [8*16-1:0] lane_right;
   logic [8*21-1:0] lane_total;
@@ -543,6 +544,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[0]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[0]),
     .best      (lane_best[16*0 +: 16]),
     .best_tap  (lane_best_tap[5*0 +: 5]),
@@ -574,6 +576,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[1]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[1]),
     .best      (lane_best[16*1 +: 16]),
     .best_tap  (lane_best_tap[5*1 +: 5]),
@@ -605,6 +608,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[2]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[2]),
     .best      (lane_best[16*2 +: 16]),
     .best_tap  (lane_best_tap[5*2 +: 5]),
@@ -636,6 +640,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[3]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[3]),
     .best      (lane_best[16*3 +: 16]),
     .best_tap  (lane_best_tap[5*3 +: 5]),
@@ -667,6 +672,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[4]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[4]),
     .best      (lane_best[16*4 +: 16]),
     .best_tap  (lane_best_tap[5*4 +: 5]),
@@ -698,6 +704,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[5]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[5]),
     .best      (lane_best[16*5 +: 16]),
     .best_tap  (lane_best_tap[5*5 +: 5]),
@@ -729,6 +736,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[6]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[6]),
     .best      (lane_best[16*6 +: 16]),
     .best_tap  (lane_best_tap[5*6 +: 5]),
@@ -760,6 +768,7 @@ module acq_top #(
     .freq_we   (lane_freq_we[7]),
     .freq      (lane_freq),
     .mag_shift (mag_shift),
+    .peak_tap  (lane_peak_tap),
     .sum_valid (lane_sums_ready[7]),
     .best      (lane_best[16*7 +: 16]),
     .best_tap  (lane_best_tap[5*7 +: 5]),
@@ -809,6 +818,7 @@ module acq_top #(
     .left        (lane_left),
     .right       (lane_right),
     .total       (lane_total),
+    .peak_tap    (lane_peak_tap),
     .desc_req    (det_desc_req),
     .desc_addr   (det_desc_addr),
     .desc_grant  (det_desc_grant),
