@@ -52,7 +52,10 @@
       "+test=fe_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=commands"
+      "+test=commands",
+      "+test=capture_start",
+      "+test=ring_cut",
+      "+test=ring_timing"
     ]
   },
   "spec": "doc/interface.rst",

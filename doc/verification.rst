@@ -92,12 +92,16 @@ seconds together in Verilator. Every run has a watchdog and ends with
        ``FIGURE snapshot_cycles N``, from the last ``ring_clk`` edge of the
        snapshot command frame to the last accepted beat, in ``core_clk`` cycles
    * - ``test=passes``
-     - the ``passes`` case and its map readout, bit for bit
+     - the ``passes`` case and its map readout, bit for bit, then the same
+       snapshot again with ``res_tready`` low for 30,000 cycles from its first
+       header beat (the snapshot stays busy, the header holds), then at random
    * - ``test=bins``
      - the ``bins`` case
    * - ``test=backpressure``
      - ``small`` with ``res_tready`` toggling every cycle, then at random: no
-       beat lost or repeated, data stable while stalled
+       beat lost or repeated, data stable while stalled. A last snapshot has
+       ``res_tready`` low for 30,000 cycles from its first header beat, as in
+       ``test=passes``
    * - ``test=fe_reset``
      - ``fe_rst_n`` pulsed in the middle of a word during a capture:
        ``capture_error`` set, ``capture_valid`` low, every packet of the
@@ -111,8 +115,28 @@ seconds together in Verilator. Every run has a watchdog and ends with
        second write while one is pending (refused)
    * - ``test=ring_reset``
      - ``ring_rst_n`` asserted and released at each byte position of a frame:
-       no frame decoded from a cut frame, ``ring_out_frame`` low in reset,
-       the first whole frame after the reset served
+       no frame decoded from a cut frame, ``ring_out_frame`` low from the
+       second ``ring_clk`` edge of the reset, the first whole frame after the
+       reset served
+   * - ``test=capture_start``
+     - valid random samples right up to each capture command (58 before the
+       first, 47 between the captures, so a packer that ran outside captures
+       would be part-filled), ``sample_valid`` low from the command frame until
+       ``STATUS.capture_busy`` reads 1, then ``small`` and ``bins2`` bit for bit
+   * - ``test=ring_cut``
+     - a frame for node 0x22 cut by ``ring_rst_n``, asserted once byte 2 is
+       taken and released before byte 3, 4 or 5 is, with the start of a
+       ``PLAN`` write to this node in bytes 3 to 5 or 5 to 7: the tail leaves
+       short with its own bytes, ``PLAN`` and ``ERROR`` stay 0, and the next two
+       frames pass whole. In every run an eight-byte
+       frame on ``ring_out`` must have entered ``ring_in`` whole two cycles
+       before
+   * - ``test=ring_timing``
+     - ``ring_rst_n`` asserted 5.5 ns after a rising ``ring_clk`` edge in the
+       middle of a frame for another node and of a write to this node, released
+       three cycles later: the cut write does nothing. In every run
+       ``ring_out_frame`` and ``ring_out_data`` may change only within 1 ns
+       after a rising ``ring_clk`` edge
    * - ``test=commands``
      - a snapshot command during a capture (rejected, the capture completes),
        bad command values, unknown registers, configuration writes while a

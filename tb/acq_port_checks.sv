@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module acq_port_checks (
+module acq_port_checks #(
+  parameter real RING_PERIOD = 10.0
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        ring_clk,
@@ -8,7 +10,9 @@ module acq_port_checks (
   input  logic [63:0] res_tdata,
   input  logic        res_tvalid,
   input  logic        res_tlast,
-  input  logic        res_tready
+  input  logic        res_tready,
+  input  logic [7:0]  ring_out_data,
+  input  logic        ring_out_frame
 );
   import acq_bench_pkg::*;
 
@@ -53,6 +57,27 @@ module acq_port_checks (
     if (armed && core_rst_n === 1'b0)
       assert (res_tvalid === 1'b0)
         else fail("res_tvalid high during core reset");
+  end
+
+  // RING OUTPUTS AFTER RISING EDGES
+  // The east neighbour samples ring_out on ring_clk without a synchronizer, so a change
+  // later than 1 ns after a rising edge fails, reset or not. A change in the same instant
+  // as an edge whose time is not yet recorded shows a whole period since the last one.
+  localparam real RING_WINDOW = 1.0;
+
+  realtime ring_rise = 0.0;
+
+  always @(posedge ring_clk)
+    ring_rise = $realtime;
+
+  always @(ring_out_frame or ring_out_data) begin
+    realtime since_rise;
+    since_rise = $realtime - ring_rise;
+    if (since_rise > RING_PERIOD - 0.001)
+      since_rise = since_rise - RING_PERIOD;
+    if (armed && since_rise > RING_WINDOW)
+      fail($sformatf("ring_out_frame %b ring_out_data %02h changed %0.3f ns after a rising ring_clk edge",
+                     ring_out_frame, ring_out_data, since_rise));
   end
 
 endmodule

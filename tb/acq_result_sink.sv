@@ -14,12 +14,15 @@ module acq_result_sink (
 
   logic [64:0] expect_value [$];       // {tlast, tdata}
   logic [64:0] expect_mask [$];
+  bit          expect_peak [$];         // beat 1 of a satellite packet
   logic [67:0] file_words [0:DEPTH-1];
   int          ready_mode = READY_HIGH;
   int          accept_limit = 0;
   int          beats = 0;
   int          stream_index = 0;
   int          mismatches = 0;
+  int          peak_mismatches = 0;     // differ in the second peak field alone
+  int          other_mismatches = 0;
   realtime     last_beat_time;
 
   initial res_tready = 1'b0;
@@ -53,6 +56,8 @@ module acq_result_sink (
     packet_type = 8'd0;
     packet_pair = 0;
     next_header = 0;
+    peak_mismatches = 0;
+    other_mismatches = 0;
     for (int i = 0; i < count; i++) begin
       if (file_words[i][67:65] !== 3'd0)
         fail($sformatf("%s: line %0d is not a beat", path, i + 1));
@@ -71,6 +76,7 @@ module acq_result_sink (
       end
       expect_value.push_back(value);
       expect_mask.push_back(mask);
+      expect_peak.push_back(!header && packet_type == 8'h01 && i == next_header - 2);
     end
     if (next_header != count)
       fail($sformatf("%s: header beat counts end at line %0d, end mark at line %0d", path,
@@ -81,6 +87,7 @@ module acq_result_sink (
   task automatic clear();
     expect_value.delete();
     expect_mask.delete();
+    expect_peak.delete();
   endtask
 
   function automatic int pending();
@@ -110,6 +117,7 @@ module acq_result_sink (
     logic [64:0] got;
     logic [64:0] want;
     logic [64:0] mask;
+    bit          peak;
     case (ready_mode)
       READY_LOW:    res_tready = 1'b0;
       READY_HIGH:   res_tready = 1'b1;
@@ -126,8 +134,13 @@ module acq_result_sink (
       end else begin
         want = expect_value.pop_front();
         mask = expect_mask.pop_front();
+        peak = expect_peak.pop_front();
         if (((got ^ want) & mask) !== 65'd0) begin
           mismatches++;
+          if (peak && ((got ^ want) & mask & ~{33'd0, 16'hFFFF, 16'd0}) === 65'd0)
+            peak_mismatches++;
+          else
+            other_mismatches++;
           fail($sformatf("beat %0d: tlast %b tdata %h, expected tlast %b tdata %h (mask %h)",
                          stream_index, got[64], got[63:0], want[64], want[63:0], mask[63:0]));
         end

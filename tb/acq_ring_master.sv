@@ -339,9 +339,31 @@ module acq_ring_master (
   logic       addressed = 1'b0;
   int         settle = 0;
   bit         checking = 1'b0;
+  int         reset_edges = 0;         // rising edges since ring_rst_n asserted
+  realtime    reset_time = 0.0;
+
+  // Last frame on ring_in
+  logic [7:0] in_bytes [0:15];
+  int         in_length = 0;
+  logic [7:0] entered_bytes [0:15];
+  int         entered_length = 0;
+  int         entered_cycle = -10;
+  int         ring_cycle = 0;
 
   always @(posedge ring_clk) begin
     ring_entry now;
+    ring_cycle++;
+    if (ring_in_frame && !previous_frame)
+      in_length = 0;
+    if (ring_in_frame) begin
+      if (in_length < 16)
+        in_bytes[in_length] = ring_in_data;
+      in_length++;
+    end else if (previous_frame) begin
+      entered_bytes = in_bytes;
+      entered_length = in_length;
+      entered_cycle = ring_cycle;
+    end
     if (ring_in_frame) begin
       if (!previous_frame) begin
         byte_index = 4'd0;
@@ -370,8 +392,8 @@ module acq_ring_master (
         checking = 1'b1;
     end
 
-    if (armed && ring_rst_n !== 1'b1 && ring_out_frame !== 1'b0)
-      fail("ring_out_frame not low during ring reset");
+    if (armed && ring_rst_n !== 1'b1 && reset_edges >= 2 && ring_out_frame !== 1'b0)
+      fail("ring_out_frame not low from the second ring_clk edge of a ring reset");
     if (armed && $isunknown(ring_out_frame))
       fail("ring_out_frame unknown");
 
@@ -386,16 +408,73 @@ module acq_ring_master (
     end
   end
 
-  // The frame output must drop at once when the ring reset asserts.
+  // The frame output is low from the second rising edge after the ring reset asserts.
+  // An edge in the same instant as the assertion is not counted.
   always @(negedge ring_rst_n) begin
-    #0.05;
-    if (armed && ring_out_frame !== 1'b0)
-      fail("ring_out_frame still high after ring reset asserted");
+    reset_edges = 0;
+    reset_time = $realtime;
   end
 
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1 && $realtime > reset_time)
+      reset_edges++;
+  end
+
+  // A frame bit taken just before the reset can still rise at the first edge.
   always @(posedge ring_out_frame) begin
-    if (armed && ring_rst_n !== 1'b1)
+    if (armed && ring_rst_n !== 1'b1 && reset_edges >= 2)
       fail("ring_out_frame rises during ring reset");
+  end
+
+  // NEIGHBOUR CHECK
+  // Frames leaving ring_out are assembled as the east neighbour would take them. One
+  // of exactly eight bytes must be a whole frame that entered ring_in two cycles
+  // earlier, with bytes 3 to 7 free only where this node answers. A shorter frame that
+  // ends with such a frame is a cut frame's tail and must carry its last bytes.
+  logic [7:0] out_bytes [0:15];
+  int         out_length = 0;
+  logic       out_previous = 1'b0;
+  int         whole_frames_out = 0;
+  int         short_frames_out = 0;
+
+  function automatic string frame_text(logic [7:0] bytes [0:15], int length);
+    string text = "";
+    for (int i = 0; i < length && i < 16; i++)
+      text = {text, $sformatf(" %02h", bytes[i])};
+    return text;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    bit aligned;
+    bit same;
+    int offset;
+    if (ring_out_frame === 1'b1) begin
+      if (!out_previous)
+        out_length = 0;
+      if (out_length < 16)
+        out_bytes[out_length] = ring_out_data;
+      out_length++;
+    end else if (out_previous && armed) begin
+      aligned = (entered_cycle == ring_cycle - 1) && (entered_length >= out_length);
+      offset = entered_length - out_length;
+      same = aligned;
+      for (int i = 0; i < out_length && i < 16 && aligned; i++)
+        if (!(entered_bytes[0] == NODE && offset + i >= 3) && out_bytes[i] !== entered_bytes[offset + i])
+          same = 1'b0;
+      if (out_length == 8) begin
+        if (entered_length == 8 && same)
+          whole_frames_out++;
+        else
+          fail($sformatf("ring_out sent an eight-byte frame%s that did not enter ring_in whole (last in:%s)",
+                         frame_text(out_bytes, 8), frame_text(entered_bytes, entered_length)));
+      end else if (out_length < 8) begin
+        short_frames_out++;
+        if (aligned && !same)
+          fail($sformatf("ring_out sent the tail%s of the frame%s with other bytes",
+                         frame_text(out_bytes, out_length), frame_text(entered_bytes, entered_length)));
+      end
+    end
+    out_previous = (ring_out_frame === 1'b1);
   end
 
 endmodule

@@ -15,6 +15,7 @@ module acq_sample_source (
   int         next_index = 0;
   int         stop_index = 0;
   int         mode = IDLE;
+  int         junk_left = -1;          // -1 runs until stop()
 
   initial begin
     sample_data = 4'd0;
@@ -41,7 +42,8 @@ module acq_sample_source (
     mode = STREAM;
   endtask
 
-  task automatic start_junk();
+  task automatic start_junk(int count = -1);
+    junk_left = count;
     mode = JUNK;
   endtask
 
@@ -72,7 +74,11 @@ module acq_sample_source (
       end
       JUNK: begin
         sample_data = 4'($urandom);
-        sample_valid = 1'b1;
+        sample_valid = (junk_left != 0);
+        if (junk_left > 0)
+          junk_left--;
+        else if (junk_left == 0)
+          mode = IDLE;
       end
       default: begin
         sample_data = 4'($urandom);

@@ -103,15 +103,19 @@ module acq_tb;
     .res_tready(res_tready)
   );
 
-  acq_port_checks checks (
-    .core_clk  (core_clk),
-    .core_rst_n(core_rst_n),
-    .ring_clk  (ring_clk),
-    .armed     (armed),
-    .res_tdata (res_tdata),
-    .res_tvalid(res_tvalid),
-    .res_tlast (res_tlast),
-    .res_tready(res_tready)
+  acq_port_checks #(
+    .RING_PERIOD(RING_PERIOD)
+  ) checks (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_clk      (ring_clk),
+    .armed         (armed),
+    .res_tdata     (res_tdata),
+    .res_tvalid    (res_tvalid),
+    .res_tlast     (res_tlast),
+    .res_tready    (res_tready),
+    .ring_out_data (ring_out_data),
+    .ring_out_frame(ring_out_frame)
   );
 
   // RUN STATE
@@ -284,7 +288,9 @@ module acq_tb;
     ring.wait_status((32'h1 << SNAPSHOT_BUSY) | (32'h1 << SNAPSHOT_DONE), 32'h1 << SNAPSHOT_DONE,
                      50, "snapshot end", status);
     core_cycles(200);
-    $display("[%0t] snapshot %0d of %s: %0d beats", $realtime, sequence_number, name, snapshot_beats);
+    $display("[%0t] snapshot %0d of %s: %0d beats, %0d differ in the second peak alone, %0d elsewhere",
+             $realtime, sequence_number, name, snapshot_beats, sink.peak_mismatches,
+             sink.other_mismatches);
   endtask
 
   task automatic readout_run(string name, int sequence_number, int used_pairs);
@@ -310,6 +316,30 @@ module acq_tb;
     capture_end();
   endtask
 
+  // LONG STALL
+  // res_tready stays low from the first header for longer than two passes, so the
+  // snapshot must hold the results of a whole pass while the next one finishes.
+  localparam int STALL_CYCLES = 30000;
+
+  task automatic stalled_snapshot(string name, int sequence_number);
+    logic [31:0] status;
+    int          taken;
+    snapshot_expect(name, sequence_number, 1'b0, 1'b0);
+    sink.ready_mode = READY_LOW;
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    snapshot_start = ring.frame_end_time;
+    wait (res_tvalid === 1'b1);
+    taken = sink.beats;
+    core_cycles(STALL_CYCLES);
+    ring.read_status(status);
+    check_bits("STATUS during the stall", status,
+               (32'h1 << SNAPSHOT_BUSY) | (32'h1 << SNAPSHOT_DONE), 32'h1 << SNAPSHOT_BUSY);
+    if (res_tvalid !== 1'b1 || sink.beats != taken)
+      fail("first header not held through the stall");
+    sink.ready_mode = READY_RANDOM;
+    snapshot_finish(name, sequence_number);
+  endtask
+
   // TEST WORKLOAD
   task automatic test_workload();
     start_bench();
@@ -326,6 +356,7 @@ module acq_tb;
     prepare("passes");
     snapshot_run("passes", 1, 1'b0, 1'b0);
     readout_run("passes", 1, plan_pairs(plan));
+    stalled_snapshot("passes", 2);
   endtask
 
   // TEST BINS
@@ -382,6 +413,7 @@ module acq_tb;
     ring.read_status(status);
     check_bits("STATUS after the next snapshot", status, 32'hFF,
                (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_DONE));
+    stalled_snapshot("small", 4);
   endtask
 
   // TEST FE_RESET
@@ -625,6 +657,106 @@ module acq_tb;
     join
   endtask
 
+  // TEST CAPTURE_START
+  // A packer that ran outside captures would hold junk in word 0. The junk counts leave
+  // phases 10 and 15 since the previous capture, and 10 and 5 since the reset.
+  localparam int JUNK_FIRST  = 16 * 3 + 10;
+  localparam int JUNK_SECOND = 16 * 2 + 15;
+
+  task automatic capture_after_junk(string name, int junk);
+    logic [31:0] status;
+    source.load(case_file(name, "samples.hex"));
+    source.start_junk(junk);
+    source.wait_idle();
+    ring.write_reg(REG_CONTROL, COMMAND_CAPTURE);
+    ring.wait_status(32'h1 << CAPTURE_BUSY, 32'h1 << CAPTURE_BUSY, 50, "capture start", status);
+    source.start(0, SAMPLES);
+    capture_end();
+  endtask
+
+  task automatic test_capture_start();
+    start_bench();
+    load_descriptors("small", 1'b0);
+    write_config("small");
+    capture_after_junk("small", JUNK_FIRST);
+    snapshot_run("small", 1, 1'b0, 1'b0);
+
+    load_descriptors("bins2", 1'b0);
+    write_config("bins2");
+    capture_after_junk("bins2", JUNK_SECOND);
+    snapshot_run("bins2", 2, 1'b0, 1'b0);
+  endtask
+
+  // TEST RING_CUT
+  // Delays count from the falling edge that drives a byte. ring_rst_n asserts 0.5 ns after
+  // the rising edge that takes byte 2, which keeps the output timing out of this run.
+  task automatic ring_pulse(int assert_edge, int release_edge, real assert_delay,
+                            real release_delay);
+    wait (ring.edge_count == assert_edge);
+    #(assert_delay) ring_rst_n = 1'b0;
+    wait (ring.edge_count == release_edge);
+    #(release_delay) ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_ring_cut();
+    logic [31:0] data;
+    int          whole_before;
+    int          short_before;
+    logic [31:0] tail_data;
+    logic [7:0]  tail_last;
+    start_bench();
+
+    // The cut frame carries the start of a PLAN write to this node (21 01 04) from byte 3
+    // or from byte 5, and the reset ends before byte 3, 4 or 5 is taken.
+    for (int cut = 0; cut < 6; cut++) begin
+      tail_data = (cut < 3) ? 32'h3F04_0121 : 32'h0121_0F3F;
+      tail_last = (cut < 3) ? 8'h0F : 8'h04;
+      ring.plan_clear();
+      ring.plan_frame(8'h22, 8'h01, 8'h04, tail_data, tail_last, 8, 1);
+      ring.plan_frame(8'h22, 8'h01, 8'h04, tail_data, tail_last, 8, 1);
+      ring.plan_access(1'b0, REG_PLAN, 32'd0);
+      whole_before = ring.whole_frames_out;
+      short_before = ring.short_frames_out;
+      fork
+        ring.plan_run();
+        ring_pulse(2, 3 + cut % 3, RING_PERIOD / 2.0 + 0.5, 0.5);
+      join
+      ring_cycles(2);
+      ring.check_frame(2, ACCESS_DONE, "PLAN read after the cut frame", data);
+      check_bits("PLAN read after the cut frame", data, 32'hFFFF_FFFF, 32'd0);
+      if (ring.whole_frames_out - whole_before != 2)
+        fail($sformatf("%0d whole frames left ring_out after the cut frame, expected 2",
+                       ring.whole_frames_out - whole_before));
+      if (ring.short_frames_out == short_before)
+        fail("no tail of the cut frame left ring_out");
+      ring.read_check(REG_PLAN, 32'd0, $sformatf("PLAN after cut %0d", cut));
+      check_error(32'd0, $sformatf("ERROR after cut %0d", cut));
+    end
+  endtask
+
+  // TEST RING_TIMING
+  // ring_rst_n asserts in the middle of a cycle, 5.5 ns after the rising edge, which
+  // keeps it off the falling edge where the bench samples ring_out.
+  task automatic test_ring_timing();
+    start_bench();
+    ring.write_reg(REG_PLAN, 32'h0000_0F3F);
+
+    ring.plan_clear();
+    ring.plan_frame(8'h22, 8'h01, 8'h04, 32'h0403_0201, 8'h05, 8, 12);
+    ring.plan_access(1'b1, REG_PLAN, 32'h0000_0F21, 12);
+    fork
+      ring.plan_run();
+      begin
+        ring_pulse(4, 7, 0.5, 0.5);
+        ring_pulse(23, 26, 0.5, 0.5);
+      end
+    join
+    ring.read_check(REG_PLAN, 32'd0, "PLAN after mid-cycle ring resets");
+    check_error(32'd0, "ERROR after mid-cycle ring resets");
+    ring.write_reg(REG_PLAN, 32'h0000_0F3F);
+    ring.read_check(REG_PLAN, 32'h0000_0F3F, "PLAN written after mid-cycle ring resets");
+  endtask
+
   // TEST COMMANDS
   task automatic test_commands();
     logic [31:0] status;
@@ -799,7 +931,8 @@ module acq_tb;
     end
     $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
-                            "ring_reset", "commands"})) begin
+                            "ring_reset", "commands", "capture_start", "ring_cut",
+                            "ring_timing"})) begin
       fail($sformatf("no test named '%s'", test_name));
       finish_bench();
     end
@@ -865,6 +998,30 @@ module acq_tb;
     #0.1;
     if (test_name == "commands") begin
       test_commands();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "capture_start") begin
+      test_capture_start();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "ring_cut") begin
+      test_ring_cut();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "ring_timing") begin
+      test_ring_timing();
       finish_bench();
     end
   end
