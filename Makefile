@@ -240,9 +240,9 @@ scan-check: check-netlist $(CHECKS)/cells.v
 	test $$traced -eq 0 && test $$simulated -eq 0 && grep -qx 'SCAN PASS' $(CHECKS)/scan.log
 
 # RESET
-# The synthesized netlist by default. RESET_SOURCE=rtl takes RESET_RTL instead (RTL_FILES unless named), and
-# RESET_SOURCE=final the netlist of CHECK_DB.
-RESET_SOURCE ?= synth
+# The final netlist once the layout is built, else the synthesized one. RESET_SOURCE=rtl takes RESET_RTL instead
+# (RTL_FILES unless named).
+RESET_SOURCE ?= $(if $(wildcard $(RESULTS)/6_final.odb),final,synth)
 RESET_RTL ?= $(RTL_FILES)
 RESET_NETLIST = $(if $(filter final,$(RESET_SOURCE)),$(CHECK_NETLIST),$(SYNTH_NETLIST))
 RESET_FILES = $(if $(filter rtl,$(RESET_SOURCE)),$(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) $(RESET_RTL),$(CELL_MODELS) $(RESET_NETLIST))

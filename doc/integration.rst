@@ -48,8 +48,10 @@ Clocks and resets
 - The DMA's stream receiver must be reset with ``core_rst_n``. A core reset can
   cut a packet without ``res_tlast``. The receiver recognizes a packet by its
   header (type, beat count and sequence number) and drops a cut one.
-- The next ring node drops a frame that arrives short. While the block's ring
-  domain is in reset, ``ring_out_frame`` is low.
+- The next ring node drops a frame that arrives short. ``ring_out_frame`` and
+  ``ring_out_data`` change only at rising ``ring_clk`` edges. A ring reset takes
+  ``ring_out_frame`` low at the second ``ring_clk`` edge after its assertion, so
+  a stopped ``ring_clk`` leaves it where it was.
 
 Test
 ----

@@ -13,6 +13,7 @@ set chain_count 12
 set column_width [acq_dbu 10.0]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 
 # FLOPS BY CLOCK
 foreach clock {core_clk fe_clk ring_clk} {
@@ -167,12 +168,15 @@ foreach members $order {
     set previous_flop $flop
     incr index
   }
+
+  # The last flops have no reset, so the output is gated by scan_en and stays low in functional mode.
   set output [free_output "scan_out\[$chain\]"]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[$previous_flop getLocation]
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$previous_flop findITerm SE] getNet]
+  [$gate findITerm Y] connect $output
+  $gate setLocation {*}[$previous_flop getLocation]
+  $gate setPlacementStatus PLACED
   incr chain
 }
 puts "Scan stitch: $latches lockup latches"

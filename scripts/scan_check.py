@@ -32,8 +32,10 @@ def is_scan_flop(master):
     return master.startswith("SDFH")
 
 
-def passes_through(master):
+def passes_through(master, name):
     """Input and output pins of a cell that a chain may cross, and whether it inverts."""
+    if name.startswith("scan_out_gate_") and master.startswith("AND2"):
+        return "A", "Y", False
     if master.startswith("BUF") or master.startswith("HB"):
         return "A", "Y", False
     if master.startswith("INV"):
@@ -71,7 +73,7 @@ def trace(cells, sinks, chain):
                 if is_scan_flop(master) and pin == "SI":
                     found.append(("flop", name, parity))
                     continue
-                through = passes_through(master)
+                through = passes_through(master, name)
                 if through and pin == through[0]:
                     output = cells[name][1].get(through[1])
                     if output and output not in visited:
