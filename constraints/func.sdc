@@ -47,9 +47,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data* ring_out_fra
 set_input_delay {*}$core_outside 3000 [get_ports scan_in*]
 set_output_delay {*}$core_outside 3000 [get_ports scan_out*]
 
-# With scan_en low no flop captures scan_in and nothing outside reads scan_out, so the chain ports are timed in shift mode only.
+# With scan_en low no flop captures scan_in, so the chain inputs are timed in shift mode only. scan_en also
+# holds every scan_out low, so those have no path here.
 set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # A reset asserts at once through the clears of its synchronizer and is released on the domain's own clock.

@@ -62,10 +62,12 @@ set_propagated_clock [all_clocks]
 # SHIFT PATHS
 # From here on the repair sees scan_en free, as in shift, so that the enable's buffer tree is held to the slew
 # limit, and the chain inputs at the tester's earliest time, so that the first flops get hold buffers. The
-# setup of the chain inputs belongs to shift alone. The written constraints carry this to routing.
+# setup of the chain inputs and the chain outputs belong to shift alone. The written constraints carry this to
+# routing.
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 
 estimate_parasitics -placement

@@ -169,14 +169,23 @@ foreach members $order {
     incr index
   }
 
-  # The last flops have no reset, so the output is gated by scan_en and stays low in functional mode.
-  set output [free_output "scan_out\[$chain\]"]
+  # The last flops have no reset, so the output is gated by scan_en and stays low in functional mode. A buffer
+  # then drives the port.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$previous_flop findITerm SE] getNet]
-  [$gate findITerm Y] connect $output
+  set net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $net
   $gate setLocation {*}[$previous_flop getLocation]
   $gate setPlacementStatus PLACED
+
+  set output [free_output "scan_out\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  $buffer setLocation [$port_box xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
   incr chain
 }
 puts "Scan stitch: $latches lockup latches"
