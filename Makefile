@@ -144,6 +144,40 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/layer_rc.tcl
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
+# KIT-UPDATE ECO
+# The updated kit is written from the installed one at build time. The ECO runs on the frozen routed database,
+# and the stock flow's last step then writes the ECO level's final files and GDS from its result.
+KIT := $(CURDIR)/build/kit
+ECO_VARIANT := eco
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
+KIT_SLOW_LIBS := $(foreach lib,$(SYNTH_LIBS),$(KIT)/lib/$(notdir $(lib:.gz=))) $(MACRO_LIBS)
+KIT_FAST_LIBS := $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
+
+.PHONY: kit eco
+kit: $(KIT)/banned.txt
+
+$(KIT)/banned.txt: scripts/kit_update.py
+	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT)
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(KIT)/banned.txt flow/eco.tcl flow/layer_rc.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(REPORTS)
+	DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(RESULTS)/6_final.sdc KIT_DIR=$(KIT) LAYER_RC_TCL=flow/layer_rc.tcl \
+	  SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
+	  FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  REPORT_FILE=$(REPORTS)/eco.txt DRC_REPORT=$(REPORTS)/eco_drc.rpt RESULT=$@ \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cat $(REPORTS)/eco.txt
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RCX_RULES=$(KIT)/rcx_patterns.rules SET_RC_TCL=$(KIT)/setRC.tcl \
+	  do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
 # CHECKS
 # The flow's routing layers come from its own settings.
 check-floorplan: $(BUILD)/placed.def
@@ -181,7 +215,7 @@ clean-flow:
 # OWN SIGN-OFF CHECKS
 # Checks of targets that the sign-off command does not measure. They read the routed database once it
 # exists, else the placed one, and never rebuild the flow.
-CHECKS := $(CURDIR)/build/checks
+CHECKS ?= $(CURDIR)/build/checks
 CHECK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 CHECK_NETLIST = $(CHECKS)/$(basename $(notdir $(CHECK_DB))).v
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
@@ -275,12 +309,57 @@ util-check:
 	  ASPECT=$(OUTLINE_ASPECT) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/util_check.tcl \
 	  > $(CHECKS)/util.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/util.log; exit $$status
 
+# HAND-OFF VIEWS
+# For each level in build/views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC, and the pin
+# orders of the north and south edges for the neighbours. The frozen level's pin orders are also committed in
+# views/, and sign-off compares them with both levels.
+VIEWS := $(CURDIR)/build/views
+VIEW_CORNERS := SS TT FF
+
+.PHONY: views
+views: $(VIEWS)/acq/views.done $(VIEWS)/acq_eco/views.done
+
+# level_views: level, results folder, slow Liberty files
+define level_views
+$(VIEWS)/$(1)/views.done: $(2)/6_final.gds flow/views.tcl scripts/pin_order.py
+	rm -rf $(VIEWS)/$(1)
+	mkdir -p $(VIEWS)/$(1)
+	for corner in $(VIEW_CORNERS); do \
+	  LIB_FILES="$$$$(echo $(3) | sed "s/_SS_/_$$$${corner}_/g")" DATABASE=$(2)/6_final.odb SDC_FILE=$(2)/6_final.sdc \
+	  SPEF_FILE=$(2)/6_final.spef CORNER=$$$$corner VIEW_DIR=$(VIEWS)/$(1) \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/views.tcl > $(VIEWS)/$(1)/views_$$$$corner.log 2>&1 \
+	  || { tail $(VIEWS)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	cp $(2)/6_final.gds $(VIEWS)/$(1)/acq_top.gds
+	cp $(2)/6_final.spef $(VIEWS)/$(1)/acq_top.spef
+	cp $(2)/6_final.sdc $(VIEWS)/$(1)/acq_top.sdc
+	python3 scripts/pin_order.py $(2)/6_final.def --edge north --out $(VIEWS)/$(1)/pin_order_north.txt
+	python3 scripts/pin_order.py $(2)/6_final.def --edge south --out $(VIEWS)/$(1)/pin_order_south.txt
+	touch $$@
+endef
+
+$(eval $(call level_views,acq,$(RESULTS),$(SYNTH_LIBS) $(MACRO_LIBS)))
+$(eval $(call level_views,acq_eco,$(ECO_RESULTS),$(KIT_SLOW_LIBS)))
+
+# ECO CHECK
+# The ECO level holds no banned cell of the updated kit, and its macros stand as in the frozen level.
+.PHONY: eco-check
+eco-check: $(KIT)/banned.txt
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "$(ECO_RESULTS)/6_final.odb does not exist"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@BANNED_LIST=$(KIT)/banned.txt FROZEN_DEF=$(RESULTS)/6_final.def DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  ECO_FAULT=$(ECO_FAULT) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/eco_check.tcl \
+	  > $(CHECKS)/eco.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/eco.log; exit $$status
+
 # SIGN-OFF
-# The whole layout from a clean checkout, the sign-off command, then the project's own checks on the final
-# database. Both run, and the target fails if either fails.
+# Both levels from a clean checkout, the frozen layout and the ECO on it, then the sign-off command and the
+# project's own checks on each. Everything runs, and the target fails if anything failed.
 .PHONY: signoff
-signoff: final
+signoff: final eco views
 	@status=0; \
 	signoff run signoff/acq.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/acq_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  CHECKS=$(CURDIR)/build/checks/eco || status=1; \
 	exit $$status

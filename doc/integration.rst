@@ -34,8 +34,11 @@ Neighbours
      - ``ring_out_data[7:0]``, ``ring_out_frame``
      - 5.5 ns of the 10 ns period outside
 
-The pin order of the north and south edges is written by the pin placement
-script and handed to both neighbours with the layout views.
+The pin orders of the north and south edges, west to east with the layer and
+the distance from the die's west edge, are committed as
+``views/pin_order_north.txt`` and ``views/pin_order_south.txt``. They are the
+same at both levels, and sign-off checks that each level's layout still gives
+them.
 
 Clocks and resets
 -----------------
@@ -57,8 +60,8 @@ Test
 ----
 
 In scan shift all three clocks run at 100 MHz and ``scan_en`` is high. There
-are twelve chains from ``scan_in[11:0]`` to ``scan_out[11:0]``. Until the
-chains are stitched the scan outputs are tied low.
+are twelve chains from ``scan_in[11:0]`` to ``scan_out[11:0]``. Each scan
+output is gated by ``scan_en``, so it is low in functional mode.
 
 Power
 -----
@@ -68,3 +71,21 @@ the chip's M8 and M9 can pass over the block only as power. The static drop
 inside the block is held to 3% of the supply with every RAM active. The block
 is flat, so this share is the block's whole budget; the chip's grid down to the
 block's M9 pins needs its own share on top.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into
+``build/views/acq`` (the frozen level) and ``build/views/acq_eco`` (the
+kit-update ECO, which is the one to integrate):
+
+- ``acq_top.gds`` and the abstract ``acq_top.lef``
+- ``acq_top_SS.lib``, ``acq_top_TT.lib`` and ``acq_top_FF.lib``, each written
+  in a session with that corner alone, from constraints without the ports'
+  driving cells and with no clock source latency. The ECO level's views come
+  from the updated kit's Liberty and wire capacitance
+- ``acq_top.v`` (the final netlist), ``acq_top.spef`` and ``acq_top.sdc``
+- the pin orders of the north and south edges
+
+The timing models leave out the path exceptions that have ``-through`` or
+``-to``, so they can be tighter than the block's own constraints.

@@ -380,37 +380,43 @@ wrapper before any logic.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it here: the first routed layout
-went through a whole sign-off run (SO1) and the fixes that its report called
-for all lay in the flow, not the RTL. At freeze the design has 74,155
-synthesized cells of 10,797 um2 and 14 macros of 9,217 um2, which give at 50%
-utilization and 6:1 a die of 505.44 × 84.24 um (42,578 um2) around a core of
-501.12 × 79.92 um. Later changes to the RTL go through an ECO.
+The RTL was first frozen once the first routed layout had gone through a whole
+sign-off run (SO1), whose fixes all lay in the flow. A second review of the
+plan (DR-14 to DR-19 in *Design review*) then found two faults in the RTL, the
+second peak and the ring's frame output, and the freeze was renewed with their
+fixes before any ECO. At freeze the design has 77,699 synthesized cells of
+11,242 um2 and 14 macros of 9,217 um2, which give at 50% utilization and 6:1 a
+die of 511.92 × 85.32 um (43,677 um2) around a core of 507.60 × 81.00 um. The
+first freeze had 74,155 cells and a die of 505.44 × 84.24 um. Later changes to
+the RTL go through an ECO.
 
 Cells and area
 --------------
 
 The plan's estimate was 19,000 + 1,152 × ``TAPS`` cells. The first synthesis
 counted 85,491 cells at 32 taps, 79,935 at 28 and 74,210 at 24 (runs S1 and
-S2), so ``TAPS`` is 24, the accepted value nearest the planned 50,000. The
+S2), so ``TAPS`` is 24, the accepted value nearest the planned 50,000. The four
+largest sums that each lane keeps for the second peak (DR-19) added about 470
+cells a lane, 77,699 in all. The
 lanes are 70% of the cells. The time search, detection and sequencer are each
 two to three times their estimates, mostly in load-enable muxes, since the
 kit's flops have no enable.
 
 The outline follows from the synthesized area at 50% utilization:
 
-- cells 10,797 um2 and macros 9,217 um2 (13 × 702.2 + 87.8)
-- core area 2 × 20,014 = 40,028 um2, and at 6:1 a core of 501.12 × 79.92 um
+- cells 11,242 um2 and macros 9,217 um2 (13 × 702.2 + 87.8)
+- core area 2 × 20,459 = 40,918 um2, which at 6:1 and whole rows of 0.27 um
+  gives a core of 507.60 × 81.00 um
 - a ring of 2.16 um (eight rows) between core and die gives a die of
-  505.44 × 84.24 um
+  511.92 × 85.32 um
 
-Scan flops and placement repair take the utilization to 54.5% (run P3).
+Scan flops and placement repair take the utilization to 54.3% (run W2).
 
 Floorplan
 ---------
 
 The block sits between the front end (north) and the processor (south), which
-fix its height, so the lanes are laid side by side along the 505 um width.
+fix its height, so the lanes are laid side by side along the 512 um width.
 
 - Centre column: the five capture RAMs and the descriptor RAM stand in one row
   along the north edge, in pairs back to back so that every pin edge faces a
@@ -419,7 +425,7 @@ fix its height, so the lanes are laid side by side along the 505 um width.
   sequencer, generators, crossbar, detection, time search, ring node and
   results fill the rest of the column.
 - Lanes: lanes 0 to 3 west and 4 to 7 east of the column, each in a slice of
-  (501.12 − 150.2) / 8 = 43.9 um with a region guide for its cells. Each lane
+  (507.60 − 150.2) / 8 = 44.7 um with a region guide for its cells. Each lane
   RAM stands on the south edge of its slice with its pins (west edge, M4)
   facing the lane's logic: MY in the west half and R0 in the east half, never
   rotated. The outermost RAMs are flush with the core edge, since rows under
@@ -433,6 +439,33 @@ fix its height, so the lanes are laid side by side along the 505 um width.
 - Power: M1 and M2 rails, M5 and M6 straps with M7 above, an M5 grid over each
   RAM's M4 pins, and an M8 and M9 mesh with the supply pins on M9. Signals stay
   on M1 to M7.
+
+Kit-update ECO
+--------------
+
+The kit update bans the x1 drive of every LVT and SLVT flip-flop and scan flop
+and every SLVT full-adder and majority cell, and raises wire capacitance by 15%
+on M1 to M3 and 8% on M4 to M7. ``make kit`` writes the updated kit into
+``build/kit`` from the installed one: Liberty of every corner and flavour with
+the banned cells marked ``dont_use``, and the layer RC and extraction rules
+with the capacitance raised. The frozen RTL, scripts and database stay as they
+are.
+
+``make eco`` runs one script on the frozen routed database:
+
+- extraction with the updated rules, and timing at both corners
+- each banned flop takes its RVT twin and each banned SLVT adder or majority
+  cell its LVT twin, in place, since both have the same footprint and pins
+- a flop that then starts or ends a failing path takes the LVT x2 drive,
+  which is wider and is legalized next to its place
+- timing repair of setup and hold with the updated kit
+- legalization of only the new and resized cells, then the wires of every net
+  on a changed cell are removed and routed again, and filler cells go back
+
+The macros, pins, outline and clock trees are kept, and the sign-off
+configuration of ``acq_eco`` holds the layout to them in its ``[frozen]``
+table. ``make eco-check`` confirms that no banned cell is left and that the
+macros stand where the frozen level has them.
 
 Timing budget
 -------------

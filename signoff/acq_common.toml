@@ -1,0 +1,108 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# TESTER BUDGETS IN SHIFT
+# The tester applies and strobes every functional port 3 ns from the 100 MHz edge, as it does the chains.
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "res_tready"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "res_t*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock domain to another; they are transparent in functional mode and hold the last bit of the earlier domain for half a cycle in shift."
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, while the RTL only declares the scan ports and ties the outputs low."
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Each reset input clears its own synchronizer at once and is released on its domain's clock. Shift mode holds the resets released."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.fe_req_q", "u_capture.core_ack_q", "u_ring_node.cmd_req_q", "u_ring_node.cmd_ack_q", "u_ring_node.desc_req_q", "u_ring_node.desc_ack_q"]
+gated_by = ["u_fe_rst.rst_n_q", "u_core_rst.rst_n_q", "u_ring_rst.rst_n_q"]
+reason = "Request and acknowledge levels of the four-phase handshakes, each forced low by the synchronized reset of the domain that drives it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.rst_n_q", "u_fe_rst.rst_n_q", "u_ring_rst.rst_n_q"]
+reason = "Each domain's synchronized reset, passed as a level to the other domains, which stop their side of a handshake while it is low."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.run_q", "u_capture.fe_active_q", "u_capture.fe_overrun_q"]
+reason = "Capture run level to the front end, and its activity and lost-word levels back to the core."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pass_seq.status_q"]
+reason = "Core status levels read over the ring, which may lag the core by the synchronizer's cycles."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.hold_q"]
+reason = "Capture word held in the front-end domain from the request until the acknowledge returns; the core loads it on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_code_q", "u_ring_node.plan_*", "u_ring_node.bin_step_q", "u_ring_node.ts_*"]
+reason = "Command and configuration held in the ring domain for the whole command handshake; the core takes them on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.desc_we_q", "u_ring_node.desc_addr_q", "u_ring_node.desc_wdata_q"]
+reason = "Descriptor access held in the ring domain for the whole descriptor handshake; the core takes it on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.desc_hold_q"]
+reason = "Descriptor read data held in the core domain while the acknowledge is high; the ring node loads it on the synchronized acknowledge."
+
+# POWER
+[power]
+workload = "test=workload"
