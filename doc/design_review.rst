@@ -130,3 +130,90 @@ requirement was eased.
      - Estimate corrected to 19,000 + 8 × 144 × ``TAPS``. The first synthesis
        counts the cells and sets ``TAPS``
      - first synthesis run record (cells by unit, and ``TAPS`` chosen)
+
+Second review
+-------------
+
+A second review of the plan, after the first routed layout, raised six more
+cases. Each was turned into a directed bench run, a port check or a model test
+and run on the design as it stood. Cases 1 to 4 held for the plan as written,
+and the design already handled them, so only the specification's wording
+changed. Cases 5 and 6 failed on the design and were fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A generator loaded with the plain prediction for sample ``-TAPS`` puts
+       the assisted phase on tap 0, so every tap lies later than predicted and
+       a satellite two chips early is missed
+     - serious
+     - The descriptor holds the code state predicted for sample
+       ``-TAPS/2``, which the generator takes as its state at sample
+       ``-TAPS``. The prediction then lies on tap ``TAPS/2`` and the delay is
+       the prediction plus 16 units a tap from there. The specification states
+       the load rule so, and the case generator and RTL already followed it
+     - model tests of signals 4 and 3 samples early and 5 late at every
+       accepted ``TAPS``, with the measured delay; the case files plant
+       signals on both sides of tap ``TAPS/2`` (workload slot 0 at tap 5)
+   * - DR-15
+     - A sample packer that runs freely in ``fe_clk`` puts up to 15 samples from
+       before the capture command into word 0, which moves every satellite by
+       up to 15 taps
+     - serious
+     - The capture's run level reaches ``fe_clk`` through a synchronizer and
+       holds the packer clear while low, so sample 0 is the first valid sample
+       from the third ``fe_clk`` edge after the command (the fourth at worst).
+       Stated in the specification, section Samples
+     - bench ``test=capture_start`` (valid samples up to each command at two
+       packing phases, then both snapshots bit for bit); seen to fail on a
+       packer that keeps its phase between captures
+   * - DR-16
+     - A ring reset shorter than a frame leaves the frame's tail forwarded with
+       the frame bit high, and the next node could decode it as a command
+     - minor
+     - Every frame is exactly eight bytes and a node acts only on a whole frame,
+       so a tail always arrives short and is dropped. No change
+     - bench ``test=ring_cut`` (tails that spell a write to this node) and a
+       check in every run that an eight-byte frame leaving the node entered it
+       whole
+   * - DR-17
+     - With the DMA stalled longer than a pass, a second satellite's results
+       arrive while the first one's packet still waits, and one of them is lost
+     - serious
+     - Detection hands each packet over on valid and ready and waits, and the
+       sequencer holds the last pair of a pass until detection of the pass
+       before has finished, so any stall stops the snapshot and loses nothing
+     - bench ``test=passes`` (eight satellites a pass) and
+       ``test=backpressure`` (one satellite a pass), each with a 30,000-cycle
+       stall from the first header; seen to fail on a sequencer that does not
+       wait
+   * - DR-18
+     - ``ring_out_frame`` was forced low by the synchronized ring reset, so a
+       reset in mid-cycle dropped it between ``ring_clk`` edges into a
+       neighbour that samples it without a synchronizer
+     - serious
+     - ``ring_out_frame`` comes from a register without reset that copies the
+       reset input stage, so it falls at the second ``ring_clk`` edge of the
+       reset and never between edges
+     - bench ``test=ring_timing`` and a port check in every run that the ring
+       outputs change only just after a rising ``ring_clk`` edge (failed on
+       the design before the fix)
+   * - DR-19
+     - The second peak was the second-largest cell, which for a strong signal
+       is the same peak one bin over, and a finder that drops the best's
+       neighbours as it scans can report a wrong value
+     - serious
+     - The second peak is the largest sum in any bin more than one tap from
+       the satellite's best tap. Each lane keeps its four largest sums with
+       their taps. Detection sends the best tap back, and each lane returns the
+       first of its four that lies outside the window, which is exactly its
+       largest sum there
+     - model tests of both cases; every bench run compares the field with the
+       model (all failed before the fix)

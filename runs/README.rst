@@ -142,6 +142,50 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 12,741
      - `w1_signoff.rst`_
+   * - W2
+     - 24
+     - GDS, whole sign-off (second-review fixes)
+     - +34.7
+     - 0
+     - +9.0
+     - 0 (160 edges over the derated capacity)
+     - 0
+     - 77,699
+     - 13,280
+     - `w2_w3_review.rst`_
+   * - W3
+     - 24
+     - GDS, whole sign-off
+     - +50.5
+     - 0
+     - +8.4
+     - 0 (160 edges over the derated capacity)
+     - 0
+     - 77,699
+     - 13,286
+     - `w2_w3_review.rst`_
+   * - E1
+     - 24
+     - ECO on W2, sign-off without function and decks
+     - +11.2
+     - 0
+     - +12.9
+     - 
+     - 0
+     - 77,699
+     - 13,347
+     - `e1_e2_eco.rst`_
+   * - E2
+     - 24
+     - ECO on W3, whole sign-off of ``acq_eco``
+     - +11.1
+     - 0
+     - +13.1
+     - 
+     - 0
+     - 77,699
+     - 13,340
+     - `e1_e2_eco.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -156,3 +200,5 @@ free tracks is not overflow.
 .. _m1_m2_mutants.rst: m1_m2_mutants.rst
 .. _l1_l3_layout.rst: l1_l3_layout.rst
 .. _w1_signoff.rst: w1_signoff.rst
+.. _w2_w3_review.rst: w2_w3_review.rst
+.. _e1_e2_eco.rst: e1_e2_eco.rst
