@@ -147,3 +147,34 @@ Coverage of the design review
 
 The runs that cover each row of the design review are listed in the review
 table (see *Design review*).
+
+Checks of our own
+-----------------
+
+The sign-off command judges the testbench, equivalence, timing and layout. The
+targets it does not measure have short checks of our own, which ``make
+signoff`` runs on the final database of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - seen to fail on
+   * - every chain shifts, 12 chains within 5%
+     - ``make scan-check``: traces the chains in the netlist, then shifts a
+       pattern and a walking one through each in the four-state simulator
+     - a swapped and a cut chain
+   * - no control output unknown after reset
+     - ``make reset-check``: each domain's reset from an unknown state, then
+       1,613 samples of every control output
+     - the final netlist before the scan outputs were gated
+   * - SLVT at most 35% of cells
+     - ``make vt-check``
+     - every RVT cell made SLVT, and a limit of 5%
+   * - starting utilization 50%
+     - ``make util-check``: the outline against the synthesized area
+     - a target of 60% (``STARTING_UTILIZATION_PCT=60``)
+   * - the ECO level holds no banned cell and keeps the macros
+     - ``make eco-check``
+     - the frozen database, a planted banned cell and a moved macro
