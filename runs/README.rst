@@ -186,6 +186,17 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 77,699
      - 13,340
      - `e1_e2_eco.rst`_
+   * - F1
+     - 24
+     - ``make signoff`` on a clean checkout, both levels
+     - +50.5 / +11.1
+     - 0
+     - +8.4 / +13.1
+     - 0 (160 edges over the derated capacity)
+     - 0
+     - 77,699
+     - 13,286 / 13,340
+     - `e1_e2_eco.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's

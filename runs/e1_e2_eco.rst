@@ -108,3 +108,23 @@ level has them, and the project's own checks pass on the ECO's database
 (scan chains, reset, SLVT share 4.4%, utilization). The check was seen to fail
 on the frozen database (2,376 banned instances in W2's layout, 2,319 in W3's), on a planted
 banned cell and on a macro moved by 0.54 um.
+
+F1: both levels from a clean checkout
+-------------------------------------
+
+F1 is ``make signoff`` on a fresh clone of the commit that recorded W3 and E2,
+at 8 threads, in 109 minutes. It built the frozen layout, the updated kit, the
+ECO and the views, then ran the sign-off command and the own checks on each
+level. The frozen level's final DEF was identical to W3's, and the ECO's own
+report matched E2's line for line.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, antenna, levels, faults
+   4 passed, 0 failed
+   PASS  frozen       6 of 6 items passed, 419 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq_eco: 31 passed; not applicable: antenna, levels, faults
+   4 passed, 0 failed
+   pass 0 banned instances, 14 macros of which 0 changed
