@@ -118,3 +118,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 180000
+
+# OUTLINE AT RTL FREEZE: 6:1 AT 50% STARTING UTILIZATION, 511.92 BY 85.32 UM
+[[goal]]
+figure = "die_area_um2"
+max = 43678
