@@ -352,14 +352,14 @@ eco-check: $(KIT)/banned.txt
 	  > $(CHECKS)/eco.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/eco.log; exit $$status
 
 # SIGN-OFF
-# Both levels from a clean checkout, the frozen layout and the ECO on it, then the sign-off command and the
-# project's own checks on each. Everything runs, and the target fails if anything failed.
+# Both levels from a clean checkout, the frozen layout and the ECO on it, then the sign-off command with its
+# release bars and the project's own checks on each. Everything runs, and the target fails if anything failed.
 .PHONY: signoff
 signoff: final eco views
 	@status=0; \
-	signoff run signoff/acq.toml -j $(THREADS) || status=1; \
+	signoff run signoff/acq.toml -j $(THREADS) --release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/acq_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/acq_eco.toml -j $(THREADS) --release || status=1; \
 	$(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CHECKS=$(CURDIR)/build/checks/eco || status=1; \
 	exit $$status

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run below was made from the commit it names with the make targets of the
-repository, at 8 threads pinned. Slack is setup slack at SS (0.63 V, 100 C)
+Each run below was made with the make targets of the repository, at 8
+threads pinned, from the commit in its row. Runs before F1 did not record
+their commit, and their rows say so. Slack is setup slack at SS (0.63 V, 100 C)
 with scan flops, clock gates, 5% OCV and 30 ps uncertainty, from the flow's own
 timing report (``make timing``) unless the record says otherwise. Hold,
 overflow and DRC count are blank until the stage that gives them has run.
@@ -11,6 +12,7 @@ overflow and DRC count are blank until the stage that gives them has run.
    :header-rows: 1
 
    * - run
+     - commit
      - TAPS
      - stage reached
      - WNS (ps)
@@ -22,6 +24,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - cell area (um2)
      - record
    * - S1
+     - not recorded
      - 32
      - synthesis
      - 
@@ -33,6 +36,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 12,392
      - `s1_s2_synthesis.rst`_
    * - S2
+     - not recorded
      - 28 / 24
      - synthesis
      - 
@@ -44,6 +48,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 11,561 / 10,766
      - `s1_s2_synthesis.rst`_
    * - P1
+     - not recorded
      - 32
      - global placement
      - −332
@@ -55,6 +60,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 12,392
      - `p1_p3_placement.rst`_
    * - P2
+     - not recorded
      - 32
      - detailed placement
      - −55
@@ -66,6 +72,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 12,392
      - `p1_p3_placement.rst`_
    * - P3
+     - not recorded
      - 24
      - detailed placement
      - +1.8
@@ -77,6 +84,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 10,797
      - `p1_p3_placement.rst`_
    * - M1
+     - not recorded
      - 32
      - mutants (RTL)
      - 
@@ -88,6 +96,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `m1_m2_mutants.rst`_
    * - M2
+     - not recorded
      - 24
      - mutants (RTL)
      - 
@@ -99,6 +108,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `m1_m2_mutants.rst`_
    * - M3
+     - not recorded
      - 24
      - mutants (RTL)
      - 
@@ -110,6 +120,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `m1_m2_mutants.rst`_
    * - L1
+     - not recorded
      - 24
      - clock trees
      - 
@@ -121,6 +132,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `l1_l3_layout.rst`_
    * - L3
+     - not recorded
      - 24
      - GDS, whole sign-off SO1
      - +37.7
@@ -132,6 +144,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 12,739
      - `l1_l3_layout.rst`_
    * - L4
+     - not recorded
      - 24
      - GDS, whole sign-off W1
      - +25.0
@@ -143,6 +156,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 12,741
      - `w1_signoff.rst`_
    * - W2
+     - not recorded
      - 24
      - GDS, whole sign-off (second-review fixes)
      - +34.7
@@ -154,6 +168,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 13,280
      - `w2_w3_review.rst`_
    * - W3
+     - not recorded
      - 24
      - GDS, whole sign-off
      - +50.5
@@ -165,6 +180,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 13,286
      - `w2_w3_review.rst`_
    * - E1
+     - not recorded
      - 24
      - ECO on W2, sign-off without function and decks
      - +11.2
@@ -176,6 +192,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 13,347
      - `e1_e2_eco.rst`_
    * - E2
+     - not recorded
      - 24
      - ECO on W3, whole sign-off of ``acq_eco``
      - +11.1
@@ -187,6 +204,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 13,340
      - `e1_e2_eco.rst`_
    * - F1
+     - ``615687b``
      - 24
      - ``make signoff`` on a clean checkout, both levels
      - +50.5 / +11.1

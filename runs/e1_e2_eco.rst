@@ -112,7 +112,7 @@ banned cell and on a macro moved by 0.54 um.
 F1: both levels from a clean checkout
 -------------------------------------
 
-F1 is ``make signoff`` on a fresh clone of the commit that recorded W3 and E2,
+F1 is ``make signoff`` on a fresh clone of commit ``615687b``, which recorded W3 and E2,
 at 8 threads, in 109 minutes. It built the frozen layout, the updated kit, the
 ECO and the views, then ran the sign-off command and the own checks on each
 level. The frozen level's final DEF was identical to W3's, and the ECO's own
