@@ -179,12 +179,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # CHECKS
-# The flow's routing layers come from its own settings.
-check-floorplan: $(BUILD)/placed.def
+# The flow's routing layers come from its own settings. FLOORPLAN_DEF names another DEF to check.
+FLOORPLAN_DEF ?= $(BUILD)/placed.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	DEF_FILE=$< LEF_FILES="$(LEFS)" UTILIZATION_MARGIN=$(UTILIZATION_MARGIN) \
 	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
 	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
-	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # TIMING
 # Worst setup slack by path class after placement, at the slow corner with the project's constraints.

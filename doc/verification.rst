@@ -152,8 +152,9 @@ Checks of our own
 -----------------
 
 The sign-off command judges the testbench, equivalence, timing and layout. The
-targets it does not measure have short checks of our own, which ``make
-signoff`` runs on the final database of each level:
+targets it does not measure have short checks of our own. ``make signoff`` runs
+them on the final database of each level, and CI runs them and the floorplan
+check on the placed one:
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +170,11 @@ signoff`` runs on the final database of each level:
      - ``make reset-check``: each domain's reset from an unknown state, then
        1,613 samples of every control output
      - the final netlist before the scan outputs were gated
+   * - outline, utilization, macros, keep-outs, lane regions, pin sides,
+       routing layers and scan chains
+     - ``make check-floorplan`` on the placed DEF
+     - the floorplan DEF before placement, and a lane RAM turned from MY to
+       R0
    * - SLVT at most 35% of cells
      - ``make vt-check``
      - every RVT cell made SLVT, and a limit of 5%
