@@ -221,7 +221,11 @@ CHECKS ?= $(CURDIR)/build/checks
 CHECK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 CHECK_NETLIST = $(CHECKS)/$(basename $(notdir $(CHECK_DB))).v
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
-CELL_MODELS := $(CHECKS)/cells.v models/asap7_icg.v models/fakeram_256x64.v models/fakeram7_64x28.v
+# The kit's cell models are RVT only, and read where they lie. The LVT and SLVT cells wrap them.
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(foreach class,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_$(class)_RVT_TT_*.v))
+VT_MODELS := $(CHECKS)/vt_cells.v
+CELL_MODELS := $(KIT_MODELS) $(VT_MODELS) models/fakeram_256x64.v models/fakeram7_64x28.v
 OWN_CHECKS := scan-check reset-check vt-check util-check
 SLVT_LIMIT_PCT := 35
 STARTING_UTILIZATION_PCT := 50
@@ -252,20 +256,17 @@ check-netlist:
 	DATABASE=$(CHECK_DB) NETLIST=$(CHECK_NETLIST) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) \
 	  scripts/scan_check_netlist.tcl > $(CHECKS)/netlist.log 2>&1 || { tail $(CHECKS)/netlist.log; exit 1; }
 
-# Cell functions from the slow Liberty files. They leave out the clock gate, which has a model of its own.
-$(CHECKS)/cells.v: $(SYNTH_LIBS)
+$(VT_MODELS): scripts/vt_cells.py
+	@test $(words $(KIT_MODELS)) -eq 5 || { echo "the kit's cell models are missing from $(KIT_MODEL_DIR)"; exit 1; }
 	mkdir -p $(CHECKS)
-	$(PIN) yosys -q -p "$(foreach lib,$(SYNTH_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.body" \
-	  > $(CHECKS)/cells.log 2>&1 || { tail $(CHECKS)/cells.log; exit 1; }
-	{ echo '`timescale 1ns / 1ps'; cat $@.body; } > $@
-	rm $@.body
+	python3 scripts/vt_cells.py $(KIT_MODELS) --out $@
 
 # SCAN SHIFT
 # SCAN_FAULT=swap or cut runs the check on a copy of the netlist with a broken chain, and must fail.
 SCAN_FAULT ?=
 SCAN_NETLIST = $(if $(SCAN_FAULT),$(CHECKS)/scan_fault_$(SCAN_FAULT).v,$(CHECK_NETLIST))
 
-scan-check: check-netlist $(CHECKS)/cells.v
+scan-check: check-netlist $(VT_MODELS)
 	$(if $(SCAN_FAULT),python3 scripts/scan_check.py $(CHECK_NETLIST) --chains $(CHECKS)/chains.txt \
 	  --fault $(SCAN_FAULT) --faulty-netlist $(SCAN_NETLIST) > $(CHECKS)/scan_fault.log && grep fault $(CHECKS)/scan_fault.log)
 	printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) scripts/scan_check_tb.sv > $(CHECKS)/scan.f
@@ -281,9 +282,9 @@ scan-check: check-netlist $(CHECKS)/cells.v
 RESET_SOURCE ?= $(if $(wildcard $(RESULTS)/6_final.odb),final,synth)
 RESET_RTL ?= $(RTL_FILES)
 RESET_NETLIST = $(if $(filter final,$(RESET_SOURCE)),$(CHECK_NETLIST),$(SYNTH_NETLIST))
-RESET_FILES = $(if $(filter rtl,$(RESET_SOURCE)),$(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) $(RESET_RTL),$(CELL_MODELS) $(RESET_NETLIST))
+RESET_FILES = $(CELL_MODELS) $(if $(filter rtl,$(RESET_SOURCE)),$(RESET_RTL),$(RESET_NETLIST))
 
-reset-check: $(CHECKS)/cells.v $(if $(filter final,$(RESET_SOURCE)),check-netlist)
+reset-check: $(VT_MODELS) $(if $(filter final,$(RESET_SOURCE)),check-netlist)
 	@test -f $(RESET_NETLIST) || { echo "$(RESET_NETLIST) does not exist"; exit 1; }
 	printf '%s\n' $(RESET_FILES) tests/reset_check/reset_check_tb.sv > $(CHECKS)/reset.f
 	@$(SIMULATE) -f $(CHECKS)/reset.f --top reset_check_tb > $(CHECKS)/reset.log 2>&1; status=$$?; \

@@ -154,7 +154,10 @@ Checks of our own
 The sign-off command judges the testbench, equivalence, timing and layout. The
 targets it does not measure have short checks of our own. ``make signoff`` runs
 them on the final database of each level, and CI runs them and the floorplan
-check on the placed one:
+check on the placed one. The scan and reset checks simulate the netlist with
+the Verilog cell models of the ASAP7 platform, with delays and timing checks
+off. The platform has models of its RVT cells only, so each LVT and SLVT cell
+is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +172,9 @@ check on the placed one:
    * - no control output unknown after reset
      - ``make reset-check``: each domain's reset from an unknown state, then
        1,613 samples of every control output
-     - the final netlist before the scan outputs were gated
+     - the final netlist before the scan outputs were gated, the placed and
+       final netlists with those gates made buffers, and a synthesized netlist
+       with ``scan_out[0]`` driven by a flop without reset
    * - outline, utilization, macros, keep-outs, lane regions, pin sides,
        routing layers and scan chains
      - ``make check-floorplan`` on the placed DEF
