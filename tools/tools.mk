@@ -47,6 +47,6 @@ SIMULATE = $(PIN) $(SIM_EXE) sim -nospecify --threads $(THREADS) --build-threads
 # PRESENCE
 .PHONY: tools-present
 tools-present:
-	@for tool in $(SYNTH_EXE) $(LAYOUT_EXE) $(EQCHECK_EXE); do \
+	@for tool in $(SYNTH_EXE) $(LAYOUT_EXE) $(EQCHECK_EXE) $(SIM_EXE); do \
 	  test -x $$tool || { echo "$$tool is not installed"; exit 1; }; \
 	done
