@@ -215,6 +215,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 77,699
      - 13,286 / 13,340
      - `e1_e2_eco.rst`_
+   * - C1
+     - ``fefe255`` (checks), layout of ``bf2e479``
+     - 24
+     - own checks on the placed and final netlists, with the kit's cell models
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `c1_check_tools.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -231,3 +243,4 @@ free tracks is not overflow.
 .. _w1_signoff.rst: w1_signoff.rst
 .. _w2_w3_review.rst: w2_w3_review.rst
 .. _e1_e2_eco.rst: e1_e2_eco.rst
+.. _c1_check_tools.rst: c1_check_tools.rst

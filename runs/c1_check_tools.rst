@@ -12,7 +12,7 @@ SLVT wrapper around each RVT model. The clock gate and the lockup latches come
 from the kit as well, and ``models/asap7_icg.v`` is gone.
 
 C1 ran the targets of this change at 2 threads on the layout of commit
-d19103d at ``TAPS=24``: its synthesized netlist, its placed DEF and
+bf2e479 at ``TAPS=24``: its synthesized netlist, its placed DEF and
 ``3_place.odb``, and its ``6_final.odb``. The old targets ran on the same
 inputs for the comparison. The floorplan check printed the same eleven lines
 in both tools::
