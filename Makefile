@@ -211,6 +211,25 @@ doc/layout.png: $(RESULTS)/6_final.gds flow/picture.tcl
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail $(LOGS)/picture.log; exit 1; }
 
+# ROUTING CONGESTION
+# Usage against capacity of every gcell in the centre column, from the global route that the route stage keeps,
+# and the nets on the gcells over the derated capacity, by the units that they join. The database is not a
+# prerequisite, so that the picture never starts the layout flow.
+GRT_DB ?= $(RESULTS)/5_1_grt.odb
+CONGESTION := $(REPORTS)/congestion
+
+.PHONY: congestion-picture
+congestion-picture:
+	@test -f $(GRT_DB) || { echo "$(GRT_DB) does not exist"; exit 1; }
+	mkdir -p $(CONGESTION)
+	DATABASE=$(GRT_DB) GRID_FILE=$(CONGESTION)/grid.txt REPORT_FILE=$(CONGESTION)/report.txt \
+	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
+	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/congestion.tcl > $(CONGESTION)/congestion.log 2>&1 \
+	  || { tail $(CONGESTION)/congestion.log; exit 1; }
+	$(PIN) python3 scripts/congestion_picture.py $(CONGESTION)/grid.txt --out doc/congestion.png
+	sed -n '/^Each net/q;p' $(CONGESTION)/report.txt
+
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/placed.def
 
