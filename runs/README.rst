@@ -227,6 +227,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `c1_check_tools.rst`_
+   * - G1
+     - ``bf2e479``
+     - 24
+     - route of the layout of ``bf2e479`` (as W3, F1), congestion analysis
+     - 
+     - 
+     - 
+     - 0 (160 edges over the derated capacity, 155 after repair)
+     - 0
+     - 77,699
+     - 
+     - `g1_congestion.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -244,3 +256,4 @@ free tracks is not overflow.
 .. _w2_w3_review.rst: w2_w3_review.rst
 .. _e1_e2_eco.rst: e1_e2_eco.rst
 .. _c1_check_tools.rst: c1_check_tools.rst
+.. _g1_congestion.rst: g1_congestion.rst
