@@ -174,6 +174,13 @@ rows left to them). Moving or splitting the capture RAMs is not needed, and
 they are best left next to the sample pins, where the capture unit writes
 them.
 
+The comment in the lane region script says that the rest of the design may
+use a slice. The regions are inclusive, but the layout tool keeps every other
+cell out of them, as the trial above and the placement of the centre column
+show, so the comment is wrong. It behaved the same at W1. The frozen level's
+scripts stay as they are for this release, so the comment is corrected with
+the next revision of the floorplan.
+
 Not checked: the trial with the region went through placement and one plain
 global route, without clock trees, repair, detailed routing or sign-off. The
 W1 rebuild ran at one thread, so its full route counted 5 edges where the
