@@ -717,3 +717,48 @@ No port accepts a transfer while the logic behind it is in reset: samples are
 ignored while the front end or the core is in reset, ``res_tvalid`` is low while
 the core is in reset, and frames are neither forwarded nor decoded while the ring
 node is in reset. The first access after a reset ends is served normally.
+
+Clock gates
+-----------
+
+Each of the eight lanes (``acq_lane``), the eight code generators
+(``acq_code_gen``) and the time search (``acq_time_search``) runs on a
+``core_clk`` gate of its own, 17 gates in all. The gate is the kit's
+integrated clock gate, whose enable is latched while ``core_clk`` is low. The
+gated clock therefore either rises with a rising ``core_clk`` edge and follows
+its high phase, or stays low for the whole cycle. We call a gate open at an
+edge when its clock rises there. It is open exactly when one of the conditions
+below held in the cycle that the edge ends, and closed at every other edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - open at an edge when, in the cycle before it
+   * - each lane
+     - a snapshot or a map readout is running (``lane_en``)
+   * - each generator
+     - a snapshot is running (``gen_en``)
+   * - time search
+     - detection writes a satellite's entry into the search table, or the
+       search runs, from the cycle of its start to its done cycle, which
+       follows the cycle in which the result merge takes its packet's last beat
+
+For every gate the following also hold it open:
+
+- the unit's own synchronized core reset, from the assertion of
+  ``core_rst_n`` to the second ``core_clk`` edge after its release. The
+  synchronous reset then reaches the unit's control flops even when they held
+  a state at power-up that had closed the gate;
+- ``scan_en`` high, through the cell's test enable, so that the chains shift
+  through the gated flops.
+
+A snapshot runs from the edge that takes its command to the edge that ends the
+time search's done cycle. This is the core's own ``snapshot_busy``, which
+``STATUS`` shows through its synchronizer. A map readout runs from the edge that
+takes its command to the edge at which the result merge takes its last beat
+(``readout_busy``). So
+in functional operation the lanes and generators are closed while the core is
+idle or only capturing, the generators are closed during a map readout, and
+the time search is closed during the passes, apart from the single cycle of
+each entry write, and whenever no snapshot runs.
