@@ -245,7 +245,7 @@ KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS := $(foreach class,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_$(class)_RVT_TT_*.v))
 VT_MODELS := $(CHECKS)/vt_cells.v
 CELL_MODELS := $(KIT_MODELS) $(VT_MODELS) models/fakeram_256x64.v models/fakeram7_64x28.v
-OWN_CHECKS := scan-check reset-check vt-check util-check
+OWN_CHECKS := scan-check reset-check gate-check vt-check util-check
 SLVT_LIMIT_PCT := 35
 STARTING_UTILIZATION_PCT := 50
 OUTLINE_ASPECT := 6
@@ -309,6 +309,34 @@ reset-check: $(VT_MODELS) $(if $(filter final,$(RESET_SOURCE)),check-netlist)
 	@$(SIMULATE) -f $(CHECKS)/reset.f --top reset_check_tb > $(CHECKS)/reset.log 2>&1; status=$$?; \
 	grep -v 'has no time unit' $(CHECKS)/reset.log | tail -12; \
 	test $$status -eq 0 && grep -qx 'RESET PASS' $(CHECKS)/reset.log
+
+# CLOCK GATES
+# The testbench runs on the RTL in the four-state simulator with a checker bound into the top, which judges the
+# gated clock of every lane, generator and the time search against the core's state at each edge. GATE_FAULT=lane,
+# generator or search ties the test enable of lane 5, generator 2 or the time search high in a copy of the top,
+# and the check must fail. GATE_RTL takes any other copy of the RTL.
+GATE_FAULT ?=
+GATE_TESTS ?= passes
+GATE_INSTANCE = $(if $(filter lane,$(GATE_FAULT)),u_lane5,$(if $(filter generator,$(GATE_FAULT)),u_gen2,u_time_search))
+GATE_PATCH = /$(GATE_INSTANCE) (/,/test_en/ s/(scan_en)/(1'b1)/
+GATE_RTL ?= $(if $(GATE_FAULT),$(filter-out rtl/acq_top.sv,$(RTL_FILES)) $(CHECKS)/gate_fault/acq_top.sv,$(RTL_FILES))
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATE_FILES = $(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) $(GATE_RTL) $(BENCH_FILES) \
+  tests/gate_check/acq_gate_check.sv tests/gate_check/acq_gate_bind.sv
+
+gate-check:
+	@mkdir -p $(CHECKS)/gate_fault
+	$(if $(GATE_FAULT),sed "$(GATE_PATCH)" rtl/acq_top.sv > $(CHECKS)/gate_fault/acq_top.sv \
+	  && ! cmp -s rtl/acq_top.sv $(CHECKS)/gate_fault/acq_top.sv)
+	printf '%s\n' $(GATE_FILES) > $(CHECKS)/gate.f
+	@status=0; \
+	for test in $(GATE_TESTS); do \
+	  log=$(CHECKS)/gate_$$test$(if $(GATE_FAULT),_$(GATE_FAULT)).log; \
+	  $(SIMULATE) -f $(CHECKS)/gate.f --top acq_tb +test=$$test > $$log 2>&1 || status=1; \
+	  grep -v 'has no time unit' $$log | tail -24; \
+	  grep -qx 'BENCH PASS' $$log && grep -qx 'GATE PASS' $$log || status=1; \
+	done; \
+	exit $$status
 
 # THRESHOLD VOLTAGE
 # VT_FAULT=1 makes every RVT cell SLVT in memory, and the check must fail.
