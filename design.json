@@ -55,7 +55,8 @@
       "+test=commands",
       "+test=capture_start",
       "+test=ring_cut",
-      "+test=ring_timing"
+      "+test=ring_timing",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/interface.rst",

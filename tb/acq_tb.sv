@@ -38,9 +38,11 @@ module acq_tb;
   end
 
   // RESETS
-  logic core_rst_n = 1'b0;
-  logic fe_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // Asserted from time 0, except in the power-up run, which starts with every reset released.
+  bit   power_up = $test$plusargs("test=power_up");
+  logic core_rst_n = power_up;
+  logic fe_rst_n = power_up;
+  logic ring_rst_n = power_up;
   bit   armed = 1'b0;
 
   // DESIGN
@@ -915,6 +917,59 @@ module acq_tb;
     clear_error();
   endtask
 
+  // TEST POWER_UP
+  // The run starts from the power-up state of every register and latch, random in two states and
+  // unknown in four, with the resets released. Each reset is then applied alone, the core's last,
+  // because the core acts on the requests and levels that the other two domains hand it. After
+  // each, the control outputs of the domains reset so far must be known, and the core may send
+  // no beat before its first command.
+  task automatic check_known(string after, bit core_outputs);
+    int unknown = 0;
+    repeat (40) begin
+      @(negedge core_clk);
+      if ($isunknown({ring_out_frame, ring_out_data}) ||
+          (core_outputs && $isunknown({res_tvalid, res_tlast})))
+        unknown++;
+    end
+    $display("[%0t] after the %s reset: res_tvalid %b res_tlast %b ring_out_frame %b ring_out_data %b",
+             $realtime, after, res_tvalid, res_tlast, ring_out_frame, ring_out_data);
+    if (unknown != 0)
+      fail($sformatf("after the %s reset: control outputs unknown in %0d of 40 cycles", after, unknown));
+  endtask
+
+  task automatic test_power_up();
+    logic [31:0] id;
+    sink.ready_mode = READY_LOW;
+    ring_cycles(4);
+
+    ring_rst_n = 1'b0;
+    ring_cycles(4);
+    #3.0 ring_rst_n = 1'b1;
+    ring_cycles(4);
+    check_known("ring", 1'b0);
+
+    #1.1 fe_rst_n = 1'b0;
+    repeat (4) @(posedge fe_clk);
+    #2.1 fe_rst_n = 1'b1;
+    repeat (4) @(posedge fe_clk);
+    check_known("front-end", 1'b0);
+
+    #0.3 core_rst_n = 1'b0;
+    ring_cycles(4);
+    #1.3 core_rst_n = 1'b1;
+    ring_cycles(8);
+    check_known("core", 1'b1);
+    armed = 1'b1;
+    sink.ready_mode = READY_HIGH;
+
+    ring.read_reg(REG_ID, id);
+    taps = int'(id[7:0]);
+    if (id !== 32'h4D41_0100 + taps || !(taps inside {24, 28, 32}))
+      fail($sformatf("ID reads %08h after power-up", id));
+    prepare("small");
+    snapshot_run("small", 1, 1'b0, 1'b0);
+  endtask
+
   // MAIN
   real watchdog_ns = 1.0e6;
 
@@ -932,7 +987,7 @@ module acq_tb;
     $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
                             "ring_reset", "commands", "capture_start", "ring_cut",
-                            "ring_timing"})) begin
+                            "ring_timing", "power_up"})) begin
       fail($sformatf("no test named '%s'", test_name));
       finish_bench();
     end
@@ -1022,6 +1077,14 @@ module acq_tb;
     #0.1;
     if (test_name == "ring_timing") begin
       test_ring_timing();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "power_up") begin
+      test_power_up();
       finish_bench();
     end
   end
