@@ -316,7 +316,7 @@ reset-check: $(VT_MODELS) $(if $(filter final,$(RESET_SOURCE)),check-netlist)
 # generator or search ties the test enable of lane 5, generator 2 or the time search high in a copy of the top,
 # and the check must fail. GATE_RTL takes any other copy of the RTL.
 GATE_FAULT ?=
-GATE_TESTS ?= passes
+GATE_TESTS ?= passes power_up
 GATE_INSTANCE = $(if $(filter lane,$(GATE_FAULT)),u_lane5,$(if $(filter generator,$(GATE_FAULT)),u_gen2,u_time_search))
 GATE_PATCH = /$(GATE_INSTANCE) (/,/test_en/ s/(scan_en)/(1'b1)/
 GATE_RTL ?= $(if $(GATE_FAULT),$(filter-out rtl/acq_top.sv,$(RTL_FILES)) $(CHECKS)/gate_fault/acq_top.sv,$(RTL_FILES))
