@@ -331,7 +331,7 @@ gate-check:
 	printf '%s\n' $(GATE_FILES) > $(CHECKS)/gate.f
 	@status=0; \
 	for test in $(GATE_TESTS); do \
-	  log=$(CHECKS)/gate_$$test$(if $(GATE_FAULT),_$(GATE_FAULT)).log; \
+	  log=$(CHECKS)/gate_$${test}$(if $(GATE_FAULT),_$(GATE_FAULT)).log; \
 	  $(SIMULATE) -f $(CHECKS)/gate.f --top acq_tb +test=$$test > $$log 2>&1 || status=1; \
 	  grep -v 'has no time unit' $$log | tail -24; \
 	  grep -qx 'BENCH PASS' $$log && grep -qx 'GATE PASS' $$log || status=1; \

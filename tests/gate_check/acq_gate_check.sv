@@ -2,15 +2,13 @@
 
 module acq_gate_check (
   input logic       core_clk,
+  input logic       core_rst_n,
   input logic       scan_en,
   input logic       snapshot_busy,
   input logic       readout_busy,
   input logic       entry_write,
   input logic       search_start,
   input logic       search_last_taken,
-  input logic [7:0] lane_rst_n,
-  input logic       gen_rst_n,
-  input logic       search_rst_n,
   input logic [7:0] lane_gclk,
   input logic [7:0] gen_gclk,
   input logic       search_gclk
@@ -26,12 +24,28 @@ module acq_gate_check (
     return "time search";
   endfunction
 
+  // RESET WINDOW
+  // Every unit is in reset from the assertion of core_rst_n to the second core_clk edge after its release,
+  // which the checker takes from the port rather than from the units' own synchronizers.
+  logic release_first;
+  logic released;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      release_first <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      release_first <= 1'b1;
+      released <= release_first;
+    end
+  end
+
   // TIME SEARCH ACTIVITY
   logic search_running = 1'b0;
   logic search_done = 1'b0;
 
   always @(posedge core_clk) begin
-    if (search_rst_n !== 1'b1) begin
+    if (released !== 1'b1) begin
       search_running <= 1'b0;
       search_done <= 1'b0;
     end else begin
@@ -47,7 +61,7 @@ module acq_gate_check (
   wire [GATES-1:0] gclk = {search_gclk, gen_gclk, lane_gclk};
   wire [GATES-1:0] busy = {entry_write | search_start | search_running | search_done, {8{snapshot_busy}},
                            {8{snapshot_busy | readout_busy}}};
-  wire [GATES-1:0] in_reset = ~{search_rst_n, {8{gen_rst_n}}, lane_rst_n};
+  wire [GATES-1:0] in_reset = {GATES{~released}};
 
   // The conditions are taken at each rising edge, before the edge updates them, and judged at the
   // falling edge that follows, once every gated clock that the edge opened has risen.
