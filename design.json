@@ -56,7 +56,7 @@
       "+test=capture_start",
       "+test=ring_cut",
       "+test=ring_timing",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+44"
     ]
   },
   "spec": "doc/interface.rst",
