@@ -77,7 +77,8 @@ Runs
 ----
 
 The testbench has at most twelve runs, named by their plusargs, all under 40
-seconds together in Verilator. Every run has a watchdog and ends with
+seconds together in Verilator (twelve now, 32.5 s of processor time in run M4,
+see *Runs*). Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
 ``fe_clk`` so that the 20,460-sample capture takes little time.
 
@@ -141,6 +142,25 @@ seconds together in Verilator. Every run has a watchdog and ends with
      - a snapshot command during a capture (rejected, the capture completes),
        bad command values, unknown registers, configuration writes while a
        command is pending, ``ID`` and ``ERROR`` clearing
+   * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+44``
+     - every register and latch starts from a random value with the resets
+       released. The ring, front-end and core resets are then applied alone,
+       in that order, because the core acts on what the other two domains hand
+       it. After each, the control outputs of the domains reset so far must
+       not be unknown for 40 cycles, and no beat may appear before the first
+       command. Then ``small`` bit for bit
+
+The power-up run is fixed to seed 44. In the RTL it gives a realistic power-up
+state in which the time search's gate is closed (``run_q`` and ``done_q``
+clear) while its candidate sweep (``issue_q``) is set, and it exposes the same
+fault in the netlist on which the sign-off command simulates its mutants. Only
+from such a state can a reset that fails to open the gate be seen at the
+ports, as a wrong time search packet. Most seeds clear the time search before the core reset, because its
+reset synchronizer powers up asserted in a cycle where the gate happens to be
+open, or the search starts by itself while the core runs before its reset.
+In the four-state simulator the run starts from unknown values and passes as
+well. There the unknown enables give unknown edges that clear the flops, so
+only the gate check below sees that fault in four states.
 
 Coverage of the design review
 -----------------------------
@@ -154,9 +174,9 @@ Checks of our own
 The sign-off command judges the testbench, equivalence, timing and layout. The
 targets it does not measure have short checks of our own. ``make signoff`` runs
 them on the final database of each level, and CI runs them and the floorplan
-check on the placed one. The scan and reset checks simulate the netlist with
-the Verilog cell models of the ASAP7 platform, with delays and timing checks
-off. The platform has models of its RVT cells only, so each LVT and SLVT cell
+check on the placed one. The gate check runs on the RTL. The scan and reset
+checks simulate the netlist with the Verilog cell models of the ASAP7
+platform, with delays and timing checks off. The platform has models of its RVT cells only, so each LVT and SLVT cell
 is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
 
 .. list-table::
@@ -180,6 +200,19 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
      - ``make check-floorplan`` on the placed DEF
      - the floorplan DEF before placement, and a lane RAM turned from MY to
        R0
+   * - clock gates on lanes, generators and time search, closed while their
+       unit is idle (see *Interface specification*, Clock gates)
+     - ``make gate-check``: runs ``test=passes`` and ``test=power_up`` on the
+       RTL in the four-state simulator with a checker bound into ``acq_top``.
+       At every ``core_clk`` edge each of the 17 gated clocks must rise exactly
+       when its unit is busy, in reset or in scan, with the reset window taken
+       from ``core_rst_n``. A gate never seen open while busy, or never seen
+       closed while idle, fails the check too
+     - the test enable tied high at lane 5, generator 2 and the time search
+       (``GATE_FAULT=lane``, ``generator``, ``search``); copies of the RTL
+       (``GATE_RTL``) with the mutant survivors of run M3: lane 1's test
+       enable stuck at 1, lane 6's reset synchronizer releasing one edge early,
+       and the time search's gate enable without its reset term
    * - SLVT at most 35% of cells
      - ``make vt-check``
      - every RVT cell made SLVT, and a limit of 5%

@@ -119,6 +119,17 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `m1_m2_mutants.rst`_
+   * - M4
+     - 24
+     - mutants (RTL), with the power-up run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `m4_mutants.rst`_
    * - L1
      - not recorded
      - 24
@@ -251,6 +262,7 @@ free tracks is not overflow.
 .. _s1_s2_synthesis.rst: s1_s2_synthesis.rst
 .. _p1_p3_placement.rst: p1_p3_placement.rst
 .. _m1_m2_mutants.rst: m1_m2_mutants.rst
+.. _m4_mutants.rst: m4_mutants.rst
 .. _l1_l3_layout.rst: l1_l3_layout.rst
 .. _w1_signoff.rst: w1_signoff.rst
 .. _w2_w3_review.rst: w2_w3_review.rst
