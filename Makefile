@@ -321,10 +321,10 @@ GATE_INSTANCE = $(if $(filter lane,$(GATE_FAULT)),u_lane5,$(if $(filter generato
 GATE_PATCH = /$(GATE_INSTANCE) (/,/test_en/ s/(scan_en)/(1'b1)/
 GATE_RTL ?= $(if $(GATE_FAULT),$(filter-out rtl/acq_top.sv,$(RTL_FILES)) $(CHECKS)/gate_fault/acq_top.sv,$(RTL_FILES))
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-GATE_FILES = $(filter-out $(CHECKS)/cells.v,$(CELL_MODELS)) $(GATE_RTL) $(BENCH_FILES) \
+GATE_FILES = $(CELL_MODELS) $(GATE_RTL) $(BENCH_FILES) \
   tests/gate_check/acq_gate_check.sv tests/gate_check/acq_gate_bind.sv
 
-gate-check:
+gate-check: $(VT_MODELS)
 	@mkdir -p $(CHECKS)/gate_fault
 	$(if $(GATE_FAULT),sed "$(GATE_PATCH)" rtl/acq_top.sv > $(CHECKS)/gate_fault/acq_top.sv \
 	  && ! cmp -s rtl/acq_top.sv $(CHECKS)/gate_fault/acq_top.sv)

@@ -120,6 +120,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `m1_m2_mutants.rst`_
    * - M4
+     - bench and RTL of ``6bbeb59``
      - 24
      - mutants (RTL), with the power-up run
      - 

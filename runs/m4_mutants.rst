@@ -38,7 +38,7 @@ gate happens to be open, or because the randomly started core starts the search
 itself. Of seeds 1 to 12 on the RTL, only seed 4 exposed it (``send_q`` set,
 ``unexpected beat 0000000000000102``).
 
-A first draw with seed 4 (commit ``c901848``) gave 27 of 30 and 19 of 20, and
+A first draw with seed 4 (the bench of commit ``4e478c6``) gave 27 of 30 and 19 of 20, and
 still left survivor 28. The sign-off command simulates its mutants on a netlist
 that Yosys writes, whose registers take other random values from the same seed.
 Of seeds 1 to 64 on that netlist, 9, 20, 38, 44 and 59 exposed the mutant, and
@@ -57,7 +57,7 @@ simulator, where it starts from unknown values.
 After
 -----
 
-The draw M4 was made from commit ``7d9ade8`` with
+The draw M4 was made from the bench and RTL of commit ``6bbeb59`` with
 ``taskset -c 8-11 signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants -j 4``.
 Lock, design, bench (twelve runs, 32.5 s of processor time, 35.7 s four at a
 time) and coverage passed.
@@ -79,7 +79,7 @@ which the command tried first. Both count as caught.
    * - draw
      - bar
      - before (``bf2e479``)
-     - M4 (``7d9ade8``)
+     - M4 (``6bbeb59``)
    * - all modules
      - 26 of 30
      - 27 of 30
