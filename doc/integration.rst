@@ -75,9 +75,10 @@ block's M9 pins needs its own share on top.
 Views
 -----
 
-``make views`` writes the hand-off views of both levels into
-``build/views/acq`` (the frozen level) and ``build/views/acq_eco`` (the
-kit-update ECO, which is the one to integrate):
+Release 1.0 hands over the views that ``make views`` builds from commit
+``f5aa0e0``, whose two levels signed off in run R1. ``make views`` writes the
+hand-off views of both levels into ``build/views/acq`` (the frozen level) and
+``build/views/acq_eco`` (the kit-update ECO, which is the one to integrate):
 
 - ``acq_top.gds`` and the abstract ``acq_top.lef``
 - ``acq_top_SS.lib``, ``acq_top_TT.lib`` and ``acq_top_FF.lib``, each written

@@ -251,6 +251,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 77,699
      - 
      - `g1_congestion.rst`_
+   * - R1
+     - ``f5aa0e0``
+     - 24
+     - release 1.0: ``make signoff --release`` on a clean clone, both levels
+     - +50.5 / +11.1
+     - 0
+     - +8.4 / +13.1
+     - 0 (160 edges over the derated capacity)
+     - 0
+     - 77,699
+     - 13,286 / 13,340
+     - `r1_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -270,3 +282,4 @@ free tracks is not overflow.
 .. _e1_e2_eco.rst: e1_e2_eco.rst
 .. _c1_check_tools.rst: c1_check_tools.rst
 .. _g1_congestion.rst: g1_congestion.rst
+.. _r1_release.rst: r1_release.rst

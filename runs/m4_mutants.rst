@@ -133,7 +133,11 @@ Not checked
 
 - The gate check runs in ``make own-checks``, not in the sign-off command, so
   its catches do not count in the figures above.
-- The ECO level ``acq_eco`` was not drawn again.
+- The ECO level ``acq_eco`` was not drawn here. Release run R1 drew both
+  levels again, with 28 of 30 and 19 of 20 at each.
+- The run's own seed arguments come after those that the sign-off command
+  adds for its random starts at gate level, so every gate-level start of this
+  run takes seed 44. The gate-level runs of R1 passed at both levels.
 - The power-up run catches survivor 28 only from a chosen seed. Another
   netlist writer or simulator version can map the seed to another state, and
   the mutant would then survive the bench again, while the gate check still
