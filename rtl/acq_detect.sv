@@ -4,6 +4,7 @@ module acq_detect #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_en,
   input  logic            start,
   input  logic [3:0]      pass,
   input  logic [1:0]      bins_log2,
@@ -45,6 +46,20 @@ module acq_detect #(
   localparam logic [2:0] DECIDE = 3'd5;
   localparam logic [2:0] SEND = 3'd6;
 
+  // CLOCK GATE
+  // Detection runs only from its start to the end of its last satellite, so its flops hold their state in between.
+  logic gate_enable;
+  logic gclk;
+
+  assign gate_enable = busy | !rst_n;
+
+  acq_clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (gate_enable),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
   // SATELLITE SEQUENCE
   logic [2:0]  state_q;
   logic        busy_q;
@@ -64,7 +79,7 @@ module acq_detect #(
   assign satellite_used = ~lane_base_q[3] & (satellite_q <= {3'b000, nsat_m1});
   assign gathered = combine_done_q & desc_done_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       busy_q <= 1'b0;
@@ -115,7 +130,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q == IDLE) begin
       satellite_q <= {pass, 3'b000} >> bins_log2;
       lane_base_q <= 4'd0;
@@ -125,7 +140,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q != MULTIPLY) begin
       multiply_count_q <= 3'd0;
     end else begin
@@ -133,7 +148,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q != SEND) begin
       beat_q <= 2'd0;
     end else if (m_ready) begin
@@ -155,7 +170,7 @@ module acq_detect #(
   logic [13:0] delay_rate_q;
   logic        slot_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       desc_req_q <= 1'b0;
       desc_word_q <= 1'b0;
@@ -181,7 +196,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     read_word_q <= desc_word_q;
     read_back_word_q <= read_word_q;
   end
@@ -190,7 +205,7 @@ module acq_detect #(
   assign desc_addr = {satellite_q[3:0], 1'b1, desc_word_q};
 
   // Slot bits 84:70, 91:85, 105:92 and 106 from words 2 and 3.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (read_back_q && !read_back_word_q) begin
       predicted_delay_q[13:0] <= desc_rdata[27:14];
     end
@@ -226,7 +241,7 @@ module acq_detect #(
   assign bin_last = ({1'b0, bin_q} == bin_count - 4'd1);
   assign best_known = s2_valid_q & s2_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       combine_run_q <= 1'b0;
       second_run_q <= 1'b0;
@@ -247,7 +262,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q == NEXT || tap_sent_q) begin
       lane_q <= lane_base_q[2:0];
       bin_q <= 3'd0;
@@ -257,7 +272,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (combine_run_q) begin
       s1_first_q <= (bin_q == 3'd0);
       s1_last_q <= bin_last;
@@ -286,7 +301,7 @@ module acq_detect #(
 
   assign lane_wins = s1_first_q | (s1_best_q > peak_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
@@ -302,7 +317,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s1_valid_q) begin
       s2_first_q <= s1_first_q;
       s2_last_q <= s1_last_q;
@@ -316,7 +331,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s2_valid_q) begin
       s3_first_q <= s2_first_q;
       s3_last_q <= s2_last_q;
@@ -324,7 +339,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s3_valid_q) begin
       noise_q <= (s3_first_q ? 24'd0 : noise_q) + {3'b000, s3_noise_q};
     end
@@ -340,7 +355,7 @@ module acq_detect #(
   logic [15:0] lane_second_q;
   logic [15:0] second_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (best_known) begin
       peak_tap_q <= tap_q;
     end
@@ -348,7 +363,7 @@ module acq_detect #(
 
   assign peak_tap = peak_tap_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       second_valid_q <= 1'b0;
     end else begin
@@ -357,12 +372,12 @@ module acq_detect #(
   end
 
   // No load enable here, which would add a mux behind the lane select.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     second_first_q <= bin_q == 3'd0;
     lane_second_q <= second[16*lane_q +: 16];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (second_valid_q && (second_first_q || lane_second_q > second_q)) begin
       second_q <= lane_second_q;
     end
@@ -381,7 +396,7 @@ module acq_detect #(
   assign peak_partial = {1'b0, peak_product_hi_q} + (peak_product_lo_q[0] ? {1'b0, peak_q} : 17'd0);
   assign noise_partial = {1'b0, noise_product_hi_q} + (noise_product_lo_q[0] ? {1'b0, noise_q} : 25'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q == GATHER) begin
       peak_product_hi_q <= 16'd0;
       peak_product_lo_q <= {3'b000, NOISE_TAPS};
@@ -400,7 +415,7 @@ module acq_detect #(
   logic [16:0] delay_q;          // p + 16 * offset, signed
   logic [7:0]  whole_ms_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q == MULTIPLY) begin
       offset_q <= {1'b0, tap_q} - TAP_CENTRE;
       delay_q <= {2'b00, predicted_delay_q} + {{7{offset_q[5]}}, offset_q, 4'b0000};
@@ -421,7 +436,7 @@ module acq_detect #(
   assign peak_scaled = {3'b000, peak_product_hi_q[12:0], peak_product_lo_q, 3'b000} << bins_log2;
   assign noise_scaled = {noise_product_hi_q, noise_product_lo_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q == COMPARE) begin
       upper_greater_q <= peak_scaled[26:14] > noise_scaled[26:14];
       upper_equal_q <= peak_scaled[26:14] == noise_scaled[26:14];
@@ -430,7 +445,7 @@ module acq_detect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state_q == DECIDE) begin
       detected_q <= slot_valid_q & noise_fits_q & (upper_greater_q | (upper_equal_q & lower_at_least_q));
     end

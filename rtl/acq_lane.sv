@@ -406,12 +406,14 @@ module acq_lane #(
   assign ram_addr = (ram_read | ram_write) ? {wb_base, ram_word} : ro_addr;
 
   acq_ram_256x64 u_lane_ram (
-    .clk   (gclk),
-    .ce    (ram_ce),
-    .we    (ram_write),
-    .addr  (ram_addr),
-    .wdata (write_word),
-    .rdata (ram_rdata)
+    .clk     (gclk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .ce      (ram_ce),
+    .we      (ram_write),
+    .addr    (ram_addr),
+    .wdata   (write_word),
+    .rdata   (ram_rdata)
   );
 
   assign ro_rdata = ram_rdata;

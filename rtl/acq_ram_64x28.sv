@@ -1,6 +1,8 @@
-// Single-port 64 by 28 RAM with a registered read port.
+// Single-port 64 by 28 RAM with a registered read port, each behind a clock gate.
 module acq_ram_64x28 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
   input  logic        ce,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -8,25 +10,50 @@ module acq_ram_64x28 (
   output logic [27:0] rdata
 );
 
+  // MACRO
+  // The macro's clock runs only in cycles that access it, and in reset and scan shift as every gate does.
+  logic macro_enable;
+  logic macro_clk;
   logic [27:0] macro_rdata;
-  logic        read_q;
-  logic [27:0] rdata_q;
+
+  assign macro_enable = ce | !rst_n;
+
+  acq_clock_gate u_macro_gate (
+    .clk     (clk),
+    .en      (macro_enable),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
 
   fakeram7_64x28 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 
   // OUTPUT REGISTER
+  // Its clock rises only in the cycle after a read, so it loads exactly the data that the read returned.
+  // It holds no control state, so a reset gives it no edge.
+  logic read_q;
+  logic output_clk;
+  logic [27:0] rdata_q;
+
   always_ff @(posedge clk) begin
     read_q <= ce & ~we;
-    if (read_q) begin
-      rdata_q <= macro_rdata;
-    end
+  end
+
+  acq_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (test_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rdata_q <= macro_rdata;
   end
 
   assign rdata = rdata_q;

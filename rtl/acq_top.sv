@@ -228,59 +228,71 @@ module acq_top #(
   );
 
   acq_ram_256x64 u_capture_ram0 (
-    .clk   (core_clk),
-    .ce    (cap_ram_ce[0]),
-    .we    (cap_ram_we),
-    .addr  (cap_ram_addr),
-    .wdata (cap_ram_wdata),
-    .rdata (cap_ram_rdata[64*0 +: 64])
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .test_en (scan_en),
+    .ce      (cap_ram_ce[0]),
+    .we      (cap_ram_we),
+    .addr    (cap_ram_addr),
+    .wdata   (cap_ram_wdata),
+    .rdata   (cap_ram_rdata[64*0 +: 64])
   );
 
   acq_ram_256x64 u_capture_ram1 (
-    .clk   (core_clk),
-    .ce    (cap_ram_ce[1]),
-    .we    (cap_ram_we),
-    .addr  (cap_ram_addr),
-    .wdata (cap_ram_wdata),
-    .rdata (cap_ram_rdata[64*1 +: 64])
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .test_en (scan_en),
+    .ce      (cap_ram_ce[1]),
+    .we      (cap_ram_we),
+    .addr    (cap_ram_addr),
+    .wdata   (cap_ram_wdata),
+    .rdata   (cap_ram_rdata[64*1 +: 64])
   );
 
   acq_ram_256x64 u_capture_ram2 (
-    .clk   (core_clk),
-    .ce    (cap_ram_ce[2]),
-    .we    (cap_ram_we),
-    .addr  (cap_ram_addr),
-    .wdata (cap_ram_wdata),
-    .rdata (cap_ram_rdata[64*2 +: 64])
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .test_en (scan_en),
+    .ce      (cap_ram_ce[2]),
+    .we      (cap_ram_we),
+    .addr    (cap_ram_addr),
+    .wdata   (cap_ram_wdata),
+    .rdata   (cap_ram_rdata[64*2 +: 64])
   );
 
   acq_ram_256x64 u_capture_ram3 (
-    .clk   (core_clk),
-    .ce    (cap_ram_ce[3]),
-    .we    (cap_ram_we),
-    .addr  (cap_ram_addr),
-    .wdata (cap_ram_wdata),
-    .rdata (cap_ram_rdata[64*3 +: 64])
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .test_en (scan_en),
+    .ce      (cap_ram_ce[3]),
+    .we      (cap_ram_we),
+    .addr    (cap_ram_addr),
+    .wdata   (cap_ram_wdata),
+    .rdata   (cap_ram_rdata[64*3 +: 64])
   );
 
   acq_ram_256x64 u_capture_ram4 (
-    .clk   (core_clk),
-    .ce    (cap_ram_ce[4]),
-    .we    (cap_ram_we),
-    .addr  (cap_ram_addr),
-    .wdata (cap_ram_wdata),
-    .rdata (cap_ram_rdata[64*4 +: 64])
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .test_en (scan_en),
+    .ce      (cap_ram_ce[4]),
+    .we      (cap_ram_we),
+    .addr    (cap_ram_addr),
+    .wdata   (cap_ram_wdata),
+    .rdata   (cap_ram_rdata[64*4 +: 64])
   );
 
   // SEQUENCER
 
   acq_ram_64x28 u_desc_ram (
-    .clk   (core_clk),
-    .ce    (desc_ce),
-    .we    (desc_we),
-    .addr  (desc_addr),
-    .wdata (desc_wdata),
-    .rdata (desc_rdata)
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .test_en (scan_en),
+    .ce      (desc_ce),
+    .we      (desc_we),
+    .addr    (desc_addr),
+    .wdata   (desc_wdata),
+    .rdata   (desc_rdata)
   );
 
   acq_pass_seq #(
@@ -805,6 +817,7 @@ module acq_top #(
   ) u_detect (
     .clk         (core_clk),
     .rst_n       (detect_rst_sync_n),
+    .test_en     (scan_en),
     .start       (det_start),
     .pass        (det_pass),
     .bins_log2   (bins_log2),
