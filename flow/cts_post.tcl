@@ -1,9 +1,9 @@
-# RAM CLOCK PINS
-# Each RAM joins the leaf net of its own clock's tree whose driver stands nearest its clock pin.
+# RAM CLOCK GATES
+# Each RAM's clock gate joins the leaf net of its own clock's tree whose driver stands nearest it.
 set block [ord::get_db_block]
 foreach ram $::ram_clocks {
   lassign $ram name root_name
-  set pin [[$block findInst $name] findITerm clk]
+  set pin [[$block findInst $name] findITerm CLK]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -10,13 +10,18 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # RAM CLOCK PINS
-# The tree builder would give the RAMs a tree of their own, clocked far ahead of the registers. Their clock
-# pins leave the clock nets while the trees are built and join the register trees after.
+# The tree builder would give the RAMs a tree of their own, clocked far ahead of the registers. Each RAM's
+# clock comes from a clock gate beside it, so the gate's clock pin leaves the clock net while the trees are
+# built and joins the register trees after.
 set ::ram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend ::ram_clocks [list [$inst getName] [[$pin getNet] getName]]
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "RAM clocks: the clock of [$inst getName] does not come from a clock gate"
+  }
+  set pin [[$gate getInst] findITerm CLK]
+  lappend ::ram_clocks [list [[$gate getInst] getName] [[$pin getNet] getName]]
   $pin disconnect
 }
-puts "RAM clocks: [llength $::ram_clocks] clock pins held out of the trees"
+puts "RAM clocks: [llength $::ram_clocks] RAM clock gates held out of the trees"
