@@ -721,14 +721,17 @@ node is in reset. The first access after a reset ends is served normally.
 Clock gates
 -----------
 
-Each of the eight lanes (``acq_lane``), the eight code generators
-(``acq_code_gen``) and the time search (``acq_time_search``) runs on a
-``core_clk`` gate of its own, 17 gates in all. The gate is the kit's
-integrated clock gate, whose enable is latched while ``core_clk`` is low. The
-gated clock therefore either rises with a rising ``core_clk`` edge and follows
-its high phase, or stays low for the whole cycle. We call a gate open at an
-edge when its clock rises there. It is open exactly when one of the conditions
-below held in the cycle that the edge ends, and closed at every other edge.
+Every unit that idles for long stretches runs on a ``core_clk`` gate of its
+own, 46 gates in all: one in each of the eight lanes (``acq_lane``), the eight
+code generators (``acq_code_gen``), detection (``acq_detect``) and the time
+search (``acq_time_search``), and two in each of the 14 RAM wrappers
+(``acq_ram_256x64``, ``acq_ram_64x28``), one for the macro and one for its
+output register. The gate is the kit's integrated clock gate, whose enable is
+latched while ``core_clk`` is low. The gated clock therefore either rises with
+a rising ``core_clk`` edge and follows its high phase, or stays low for the
+whole cycle. We call a gate open at an edge when its clock rises there. It is
+open exactly when one of the conditions below held in the cycle that the edge
+ends, and closed at every other edge.
 
 .. list-table::
    :header-rows: 1
@@ -739,17 +742,32 @@ below held in the cycle that the edge ends, and closed at every other edge.
      - a snapshot or a map readout is running (``lane_en``)
    * - each generator
      - a snapshot is running (``gen_en``)
+   * - detection
+     - detection is started (``det_start``) or runs, from the cycle after
+       its start to the cycle in which it finds no further satellite of the
+       pass (``det_busy``)
    * - time search
      - detection writes a satellite's entry into the search table, or the
        search runs, from the cycle of its start to its done cycle, which
        follows the cycle in which the result merge takes its packet's last beat
+   * - each RAM's macro
+     - the RAM is accessed (``ce`` high, a read or a write)
+   * - each RAM's output register
+     - the cycle before was a read of the RAM (``ce`` high and ``we`` low)
 
-For every gate the following also hold it open:
+A lane RAM's two gates take the lane's gated clock, so they can open only
+where the lane's gate opens. The lane accesses its RAM only while the lane
+runs, so this takes no access away.
+
+The following also hold a gate open:
 
 - the unit's own synchronized core reset, from the assertion of
-  ``core_rst_n`` to the second ``core_clk`` edge after its release. The
-  synchronous reset then reaches the unit's control flops even when they held
-  a state at power-up that had closed the gate;
+  ``core_rst_n`` to the second ``core_clk`` edge after its release, for every
+  gate but the RAMs' output registers. The synchronous reset then reaches the
+  unit's control flops even when they held a state at power-up that had closed
+  the gate. The capture and descriptor RAMs take the core reset, and a lane's
+  RAM takes the lane's. A RAM's output register holds no control state, so a
+  reset gives it no edge and it keeps the data of the last read;
 - ``scan_en`` high, through the cell's test enable, so that the chains shift
   through the gated flops.
 
@@ -757,8 +775,12 @@ A snapshot runs from the edge that takes its command to the edge that ends the
 time search's done cycle. This is the core's own ``snapshot_busy``, which
 ``STATUS`` shows through its synchronizer. A map readout runs from the edge that
 takes its command to the edge at which the result merge takes its last beat
-(``readout_busy``). So
-in functional operation the lanes and generators are closed while the core is
-idle or only capturing, the generators are closed during a map readout, and
-the time search is closed during the passes, apart from the single cycle of
-each entry write, and whenever no snapshot runs.
+(``readout_busy``). So in functional operation the lanes and generators are
+closed while the core is idle or only capturing, the generators are closed
+during a map readout, detection is closed outside its runs at the end of each
+pass, and the time search is closed during the passes, apart from the single
+cycle of each entry write, and whenever no snapshot runs. A RAM's macro sees a
+clock edge only at its accesses, and its output register only at the edge
+that takes a read's data, so the read timing of *Plan*, Wrappers, is kept: a
+read issued in cycle ``c`` shows on ``rdata`` from cycle ``c+2`` until the next
+read's data replaces it.

@@ -78,12 +78,13 @@ Wrappers
 ~~~~~~~~
 
 - ``acq_ram_256x64`` and ``acq_ram_64x28`` hold the macro (``u_macro``) and a
-  register on its output. A read issued in cycle ``c`` (``ce`` high, ``we``
-  low) shows on ``rdata`` from cycle ``c+2`` until the next read's data
-  replaces it. A write issued in cycle ``c`` is seen by a read issued in cycle
-  ``c+1``.
+  register on its output, each on a clock gate of its own (``u_macro_gate``,
+  ``u_output_gate``). A read issued in cycle ``c`` (``ce`` high, ``we`` low)
+  shows on ``rdata`` from cycle ``c+2`` until the next read's data replaces
+  it. A write issued in cycle ``c`` is seen by a read issued in cycle ``c+1``.
 - ``acq_clock_gate`` is the kit's ICG cell. Its test enable is ``scan_en``.
-  Each user holds its gate open while its domain is in reset.
+  Each user holds its gate open while its domain is in reset, except the RAM
+  output registers, which hold no control state.
 - ``acq_sync`` is a two-flop synchronizer without reset, one per bit.
 - ``acq_reset_sync`` asserts its output at once through the flops' clear and
   releases it after two edges of its clock.
@@ -375,7 +376,8 @@ Memories
      - 16 descriptor slots of four words
 
 All RAMs are single port on core_clk, and their outputs are registered in the
-wrapper before any logic.
+wrapper before any logic. Each RAM's clock is gated by its own accesses (see
+*Power and clock gating*).
 
 RTL freeze
 ----------
@@ -389,6 +391,10 @@ fixes before any ECO. At freeze the design has 77,699 synthesized cells of
 die of 511.92 × 85.32 um (43,677 um2) around a core of 507.60 × 81.00 um. The
 first freeze had 74,155 cells and a die of 505.44 × 84.24 um. Later changes to
 the RTL go through an ECO.
+
+For release 1.1 the freeze is lifted for the clock gates of *Power and clock
+gating*, and it is renewed once the revision's first routed layout has been
+through a whole sign-off run. The outline stays as frozen for release 1.0.
 
 Cells and area
 --------------
@@ -411,6 +417,75 @@ The outline follows from the synthesized area at 50% utilization:
   511.92 × 85.32 um
 
 Scan flops and placement repair take the utilization to 54.3% (run W2).
+
+Power and clock gating
+----------------------
+
+The power check of release 1.0 (run R1) gave 68.64 mW on the workload at TT.
+Of this, 40.0 mW is the RAMs' assumed power (3 mW for each 256x64 and 1 mW for
+the 64x28), which the sign-off command adds to each macro, and 28.64 mW is what
+the final netlist burns on the workload's activity. Run PW1 splits the
+28.64 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - RAM clock pins
+     - 18.69
+   * - RAM data pins and leakage
+     - 1.81
+   * - registers
+     - 4.59
+   * - clock tree and gates
+     - 2.50
+   * - combinational cells
+     - 1.05
+
+The fakeram views charge 1.345 pJ at each clock transition, whatever ``ce``
+is. The five capture RAMs and the descriptor RAM were clocked at every edge,
+2.69 mW each, for a ``ce`` duty of 0.31% and 0.01% over the workload. The
+lane RAMs sit behind their lanes' gates, which are open 11.9% of the time,
+and burn 0.32 mW each for a duty of 0.13%. The workload lasts 1.42 ms, of
+which the snapshot's passes take 168,411 cycles, so every unit on the free
+clock that only serves the passes is idle for most of it. Detection (0.48 mW,
+401 flops) is the largest of these, and its flops barely toggle.
+
+Release 1.1 therefore gates:
+
+- each RAM's macro by its own ``ce``, so that its clock pin sees an edge only
+  at an access. This removes nearly all of the 18.69 mW, since no RAM is
+  accessed in more than 0.31% of the cycles;
+- each RAM's output register by the cycle after a read. Its 64 (or 28)
+  load-enable muxes go, and its flops are clocked only when they load;
+- detection, from its start to the end of its last satellite.
+
+The gain from the macros' clock pins rests on the fakeram view, which charges
+the clock pin at every edge. The clock energy of a real RAM depends on its
+enable, so that part of the gain is an estimate, and the true saving can be
+smaller. The gain in the clock tree, the gates and the registers is the
+netlist's own.
+
+Not gated, and left for later: the pass sequencer (0.57 mW), the result merge
+(0.17 mW), the sample broadcast (0.16 mW) and the ring node (0.13 mW on
+``ring_clk``). The sequencer also arbitrates the descriptor RAM and takes
+commands while no snapshot runs, so only parts of it could be gated. Banks of
+eight or more flops with a shared load enable, other than the RAM output
+registers, keep their muxes.
+
+The gates' timing at SS:
+
+- A gate latches its enable while ``core_clk`` is low, so the enable must
+  settle before the rising edge at the gate, as a flop's data must. The macro
+  gate's enable is ``ce``, which the macro already needed 50 ps before its own
+  edge. The gate stands beside the macro's clock pin, and its clock pin hangs
+  on the leaf of the register tree nearest to it, so the macro's edge now
+  comes one gate delay after that leaf's registers.
+- Every path out of a macro therefore loses one gate delay, and every path
+  into a macro needs one gate delay more for hold.
+- The output register's gate has ``read_q``, a flop beside it, as its enable.
+- Detection's enable is its own ``busy`` flop and the sequencer's ``det_start``.
 
 Floorplan
 ---------
