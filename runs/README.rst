@@ -263,6 +263,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 77,699
      - 13,286 / 13,340
      - `r1_release.rst`_
+   * - PW1
+     - reports of R1, ``f5aa0e0``
+     - 24
+     - power breakdown of R1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `pw1_power.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -283,3 +295,4 @@ free tracks is not overflow.
 .. _c1_check_tools.rst: c1_check_tools.rst
 .. _g1_congestion.rst: g1_congestion.rst
 .. _r1_release.rst: r1_release.rst
+.. _pw1_power.rst: pw1_power.rst
