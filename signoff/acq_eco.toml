@@ -83,3 +83,9 @@ reason = "The kit update swaps cells and repairs timing on the frozen layout, wh
 [[rebuilt]]
 committed = "views/pin_order_*.txt"
 built = "build/views/acq_eco/pin_order_*.txt"
+
+# POWER
+# Release 1.1 recovers power by clock gating: at most 15 mW on the netlist besides the RAMs' assumed 40 mW.
+[[goal]]
+figure = "power_mw"
+max = 55.0
