@@ -348,7 +348,8 @@ vt-check:
 	  status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/vt.log; exit $$status
 
 # UTILIZATION
-# The outline is sized on the synthesized netlist, and the placed figure is reported beside it.
+# The synthesized netlist must fit the kept outline at the starting utilization, and the placed figure is
+# reported beside it. STARTING_UTILIZATION_PCT=45 on the command line must make it fail.
 UTIL_DB ?= $(RESULTS)/3_place.odb
 
 util-check:

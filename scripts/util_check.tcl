@@ -73,10 +73,15 @@ if {abs($macros - $synth_macros) > 0.01} {
   puts [format "FAIL macros of %.1f um2 placed, %.1f um2 synthesized" $macros $synth_macros]
   set failed 1
 }
+# The outline was set at the RTL freeze of release 1.0 and is kept, so a netlist that has since become smaller
+# only reports the outline that it would need now.
 set text [format "starting utilization %.2f%% for a target of %s%%, placed %.2f%%" $start $target $placed]
-if {$start > $target || $smaller <= $target} {
+if {$start > $target} {
   puts "FAIL $text"
   exit 1
+}
+if {$smaller <= $target} {
+  puts [format "note: the outline of the freeze is kept; %.2f%% with one row less would also hold the target" $smaller]
 }
 if {$failed} {
   exit 1
