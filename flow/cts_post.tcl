@@ -1,5 +1,5 @@
 # RAM CLOCK GATES
-# Each RAM's clock gate joins the leaf net of its own clock's tree whose driver stands nearest it.
+# Each RAM's clock gate joins the tree of its own clock at the register leaf whose driver stands nearest it.
 set block [ord::get_db_block]
 foreach ram $::ram_clocks {
   lassign $ram name root_name
@@ -47,8 +47,18 @@ foreach ram $::ram_clocks {
   if {$nearest eq ""} {
     error "RAM clocks: no leaf net of $root_name reaches registers for $name"
   }
-  $pin connect $nearest
-  puts [format "RAM clocks: %s on %s, driver %.1f um away" $name [$nearest getName] \
+  # The gate joins the net above the leaf's buffer, so that its own delay takes the place of the buffer's
+  set driver [[$nearest getFirstOutput] getInst]
+  set net $nearest
+  if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+    }
+  }
+  $pin connect $net
+  puts [format "RAM clocks: %s on %s, above leaf %s %.1f um away" $name [$net getName] [$nearest getName] \
     [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 
