@@ -220,3 +220,93 @@ changed. Cases 5 and 6 failed on the design and were fixed in the RTL.
        largest sum there
      - model tests of both cases; every bench run compares the field with the
        model (all failed before the fix)
+
+Release 1.1 adds clock gates on every RAM, on every RAM's output register and
+on detection (*Plan*, Power and clock gating). The plan and the specification
+with these gates went to a reviewer who had no part in them, with the
+requirements. The cases worked through were accesses in the first cycle after
+a gate opens, the RAM wrapper's output register, scan shift and capture, every
+reset alone and power-up, and the gates' enable timing at SS. Seven faults
+came back, all in the documents. No case showed wrong function in the design,
+and only a comment in the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - The detection gate's condition ends when detection finds no further
+       satellite. With ``res_tready`` held low, a beat that is still waiting
+       would see no edge, and the result merge would take it again and again
+     - medium
+     - Detection waits for the result merge to take the last beat of each
+       satellite's packet before it looks for the next satellite, so its gate
+       is open while any of its beats waits. The specification now says so
+     - bench ``test=passes`` and ``test=backpressure`` (30,000-cycle stalls
+       from the first header) on the gated RTL and netlists;
+       ``make gate-check`` fails if detection's gate is closed while
+       detection offers a beat
+   * - DR-21
+     - The plan's enable timing named the wrong paths. The macro's read path
+       ends at its own gated output register, and the paths that lose time
+       start at that register and at detection's gated flops. The macro
+       gate's enable is checked at the gate's own clock pin, not 50 ps before
+       the macro's edge, and hold into every macro grows by the gate's delay
+     - medium
+     - The plan gives the gates' delay and setup from the kit, the clock
+       arrival of the RAMs against the registers after the tree, and the
+       slack of the paths named
+     - run R2, timing at SS and FF in both modes
+   * - DR-22
+     - The 68.64 mW of R1 holds the RAMs twice, the 40 mW that the sign-off
+       command assumes for every active RAM and 20.5 mW from their views, and
+       only part of the RAM figures was marked as an estimate
+     - medium
+     - The plan and the records say how the figure is made up and mark every
+       RAM figure as an estimate. The goal of 55 mW is set on the command's
+       figure, the 40 mW included
+     - run PW1, run R2 (power)
+   * - DR-23
+     - A map readout as the first command after a core reset streams map 0
+       with sequence number 0, whatever snapshot last wrote it, while the
+       specification promised the map of the last snapshot started. This
+       dates from release 1.0
+     - medium
+     - The specification now states what such a readout streams. The RTL is
+       unchanged
+     - not covered: the testbench has no readout as the first command after
+       a core reset
+   * - DR-24
+     - A RAM's macro gate gates no flop, so opening it in reset and in scan
+       shift serves neither the reset nor the chains. In shift every macro is
+       written from the chains, which the specification did not say
+     - low
+     - The macro gates keep the rule of every gate, open in reset and with
+       ``scan_en``. The specification now says that a macro is clocked in
+       reset and at every shift edge, and that RAM contents are undefined
+       after a scan test, as they were before the gates
+     - ``make gate-check`` (reset and ``scan_en`` conditions of the macro
+       gates), ``make scan-check``
+   * - DR-25
+     - The output register's behaviour was not stated at power-up, for a read
+       in the cycle in which the core reset is asserted, or for the clock of
+       ``read_q``, and its condition could be read as one cycle after the read
+     - low
+     - The specification states each case and gives the condition as
+       ``read_q`` high
+     - ``make gate-check`` (output-register condition), bench
+       ``test=core_reset`` and ``test=power_up``
+   * - DR-26
+     - Several statements disagreed with each other: detection listed as
+       ungated, a lane's ``peak_tap`` copy said to need the free clock because
+       the lane's gate may close during the last pass's detection, which it
+       cannot, the reset window off by one edge for a release near an edge,
+       and the workload's cycle count called the passes'
+     - low
+     - Each statement is corrected, and the lane's comment in the RTL too
+     - none needed (text)

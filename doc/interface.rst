@@ -373,7 +373,10 @@ rejected, and the capture goes on.
   packet of a snapshot that was started without a valid capture carries the
   invalid flag.
 - Map readout: the core streams the lane RAM sums of the last snapshot started,
-  one packet for each pass and lane.
+  one packet for each pass and lane. Bit 0 of the sequence number selects the
+  map, and a core reset clears the sequence number. A readout after a core
+  reset and before the next snapshot therefore streams map 0 with sequence
+  number 0 in its headers, whatever snapshot last wrote that map.
 
 Descriptor access
 ~~~~~~~~~~~~~~~~~
@@ -721,8 +724,8 @@ node is in reset. The first access after a reset ends is served normally.
 Clock gates
 -----------
 
-Every unit that idles for long stretches runs on a ``core_clk`` gate of its
-own, 46 gates in all: one in each of the eight lanes (``acq_lane``), the eight
+Most units that serve only the passes, and every RAM, run on a ``core_clk``
+gate of their own, 46 gates in all: one in each of the eight lanes (``acq_lane``), the eight
 code generators (``acq_code_gen``), detection (``acq_detect``) and the time
 search (``acq_time_search``), and two in each of the 14 RAM wrappers
 (``acq_ram_256x64``, ``acq_ram_64x28``), one for the macro and one for its
@@ -730,8 +733,9 @@ output register. The gate is the kit's integrated clock gate, whose enable is
 latched while ``core_clk`` is low. The gated clock therefore either rises with
 a rising ``core_clk`` edge and follows its high phase, or stays low for the
 whole cycle. We call a gate open at an edge when its clock rises there. It is
-open exactly when one of the conditions below held in the cycle that the edge
-ends, and closed at every other edge.
+open exactly when its condition in the table, or one of the conditions after
+the table, held in the cycle that the edge ends, and closed at every other
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -743,9 +747,12 @@ ends, and closed at every other edge.
    * - each generator
      - a snapshot is running (``gen_en``)
    * - detection
-     - detection is started (``det_start``) or runs, from the cycle after
-       its start to the cycle in which it finds no further satellite of the
-       pass (``det_busy``)
+     - detection is started (``det_start``) or runs (``det_busy``), from the
+       cycle of its start to the cycle in which it finds no further satellite
+       of the pass. Detection hands over each satellite's packet, and waits
+       for the result merge to take its last beat, before it looks for the
+       next satellite, so no beat of detection is ever waiting while its gate
+       is closed
    * - time search
      - detection writes a satellite's entry into the search table, or the
        search runs, from the cycle of its start to its done cycle, which
@@ -753,7 +760,8 @@ ends, and closed at every other edge.
    * - each RAM's macro
      - the RAM is accessed (``ce`` high, a read or a write)
    * - each RAM's output register
-     - the cycle before was a read of the RAM (``ce`` high and ``we`` low)
+     - ``read_q`` is high, which it is in the cycle after a read of the RAM
+       (``ce`` high and ``we`` low)
 
 A lane RAM's two gates take the lane's gated clock, so they can open only
 where the lane's gate opens. The lane accesses its RAM only while the lane
@@ -761,13 +769,18 @@ runs, so this takes no access away.
 
 The following also hold a gate open:
 
-- the unit's own synchronized core reset, from the assertion of
-  ``core_rst_n`` to the second ``core_clk`` edge after its release, for every
-  gate but the RAMs' output registers. The synchronous reset then reaches the
-  unit's control flops even when they held a state at power-up that had closed
-  the gate. The capture and descriptor RAMs take the core reset, and a lane's
-  RAM takes the lane's. A RAM's output register holds no control state, so a
-  reset gives it no edge and it keeps the data of the last read;
+- the unit's own synchronized core reset, for every gate but the RAMs' output
+  registers. It is low from the assertion of ``core_rst_n`` to the second
+  ``core_clk`` edge after its release, or the third where the release falls
+  within a flop's setup or hold time of an edge. The synchronous reset then
+  reaches the unit's control flops even when they held a state at power-up
+  that had closed the gate. Each unit has a synchronizer of its own on
+  ``core_rst_n``, and a lane's RAM takes the lane's;
+- a RAM's output register holds no control state, so a reset gives it no
+  edge. ``read_q`` has no reset and runs on the wrapper's own clock (the free
+  ``core_clk``, or the lane's gated clock for a lane RAM). A read issued in the
+  cycle in which ``core_rst_n`` is asserted is still carried out and shows on
+  ``rdata``. From power-up, ``rdata`` is undefined until the first read;
 - ``scan_en`` high, through the cell's test enable, so that the chains shift
   through the gated flops.
 
@@ -779,8 +792,11 @@ takes its command to the edge at which the result merge takes its last beat
 closed while the core is idle or only capturing, the generators are closed
 during a map readout, detection is closed outside its runs at the end of each
 pass, and the time search is closed during the passes, apart from the single
-cycle of each entry write, and whenever no snapshot runs. A RAM's macro sees a
-clock edge only at its accesses, and its output register only at the edge
-that takes a read's data, so the read timing of *Plan*, Wrappers, is kept: a
-read issued in cycle ``c`` shows on ``rdata`` from cycle ``c+2`` until the next
-read's data replaces it.
+cycle of each entry write, and whenever no snapshot runs. In functional
+operation a RAM's macro sees a clock edge only at its accesses and in reset,
+and its output register only at the edge that takes a read's data, so the
+read timing of *Plan*, Wrappers, is kept: a read issued in cycle ``c`` shows on
+``rdata`` from cycle ``c+2`` until the next read's data replaces it. In scan
+shift every macro is clocked at every shift edge with ``ce``, ``we``, address
+and data from the chains, as it was before the gates, so the RAM contents are
+undefined after a scan test.

@@ -54,7 +54,7 @@ Units
        detection and time search
    * - ``acq_detect``
      - 1
-     - core_clk
+     - core_clk, gated
      - combines the lanes of each satellite, tests the threshold, writes the
        satellite packets and the time search table
    * - ``acq_time_search``
@@ -311,7 +311,7 @@ and then reads the satellite's lanes a second time. A lane's ``second[15:0]`` is
 the first entry of its list whose tap lies more than one tap from ``peak_tap``.
 A window of three taps holds at most three of the four entries, so that entry is
 the largest sum of the lane outside the window. Each lane copies ``peak_tap`` on
-the ungated clock, since its gate may be closed while the last pass is detected.
+the ungated clock.
 ``second`` is combinational from that copy and the list, so the path from the
 copy in the farthest lane back to detection takes one cycle. The lane RAM has a
 read port for the map readout (``ro_en``, ``ro_addr[7:0]``, ``ro_rdata[63:0]``
@@ -423,9 +423,13 @@ Power and clock gating
 
 The power check of release 1.0 (run R1) gave 68.64 mW on the workload at TT.
 Of this, 40.0 mW is the RAMs' assumed power (3 mW for each 256x64 and 1 mW for
-the 64x28), which the sign-off command adds to each macro, and 28.64 mW is what
-the final netlist burns on the workload's activity. Run PW1 splits the
-28.64 mW:
+the 64x28, the figures that the specification gives for the IR-drop target
+with every RAM active), which the sign-off command adds to each macro whatever
+its activity. The other 28.64 mW is what the final netlist burns on the
+workload's activity, the RAMs as their fakeram views give them. The RAMs are
+thus counted twice, once as assumed and once by their views, and every RAM
+figure below is an estimate, since the views are typical-only abstracts. Run
+PW1 splits the 28.64 mW:
 
 .. list-table::
    :header-rows: 1
@@ -448,15 +452,18 @@ is. The five capture RAMs and the descriptor RAM were clocked at every edge,
 2.69 mW each, for a ``ce`` duty of 0.31% and 0.01% over the workload. The
 lane RAMs sit behind their lanes' gates, which are open 11.9% of the time,
 and burn 0.32 mW each for a duty of 0.13%. The workload lasts 1.42 ms, of
-which the snapshot's passes take 168,411 cycles, so every unit on the free
-clock that only serves the passes is idle for most of it. Detection (0.48 mW,
+which the snapshot takes 168,411 cycles, so every unit on the free clock that
+only serves the snapshot is idle for most of it. Detection (0.48 mW,
 401 flops) is the largest of these, and its flops barely toggle.
 
 Release 1.1 therefore gates:
 
 - each RAM's macro by its own ``ce``, so that its clock pin sees an edge only
-  at an access. This removes nearly all of the 18.69 mW, since no RAM is
-  accessed in more than 0.31% of the cycles;
+  at an access, and in reset and scan shift as every gate does. This removes
+  nearly all of the 18.69 mW, since no RAM is accessed in more than 0.31% of
+  the cycles. The macro gates gate no flop, so holding them open in reset and
+  shift is not needed for the reset or the chains; it keeps one rule for
+  every gate;
 - each RAM's output register by the cycle after a read. Its 64 (or 28)
   load-enable muxes go, and its flops are clocked only when they load;
 - detection, from its start to the end of its last satellite.

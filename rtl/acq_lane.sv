@@ -420,8 +420,7 @@ module acq_lane #(
 
   // PEAK SEARCH
   // Detection sits up to half the die away. The copy of its peak_tap splits the way out from the
-  // window select and the way back, and it stays on the free-running clock because the gate may be
-  // closed while the last pass is detected.
+  // window select and the way back.
   logic        peak_valid;
   logic [3:0]  peak_index;
   logic [4:0]  peak_tap_q;
