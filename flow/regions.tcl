@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 # LANE REGIONS
-# The cells of each lane are held in its slice, and the rest of the design may use a slice too.
+# The cells of each lane are held in its slice. The regions are inclusive, but placement also keeps every cell
+# outside a region out of it, so each slice holds its own lane's cells alone.
 set block [ord::get_db_block]
 lassign [acq_core] xl yl xh yh
 for {set lane 0} {$lane < $::acq_lane_count} {incr lane} {
