@@ -2,9 +2,9 @@
 # The tree's wires are routed on M5 and above, whose resistance is well under the platform's clock estimate.
 set_wire_rc -clock -layer M5
 
-# LANE REGIONS
-# The regions have placed the lanes' cells. Kept, they would hold the tree's buffers and the repair's new cells
-# out of the lane slices, up to 160 um from the registers that they drive.
+# REGIONS
+# The regions have placed the cells of the lanes and of detection. Kept, they would hold the tree's buffers and
+# the repair's new cells out of the lane slices, up to 160 um from the registers that they drive.
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }

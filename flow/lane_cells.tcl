@@ -1,7 +1,7 @@
 # LANE CELLS
 # Buffers that placement and repair add join no region, and the placer keeps them out of the lane slices, up to
 # 160 um from the lane that they serve. Each cell outside the regions whose signal pins all meet cells of one
-# lane joins that lane's region, at the centre of those cells, and detailed placement then legalizes it.
+# region (a lane's or detection's) joins it, at the centre of those cells, and detailed placement then legalizes it.
 set block [ord::get_db_block]
 set joined 0
 foreach inst [$block getInsts] {
@@ -33,4 +33,4 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   incr joined
 }
-puts "Lane cells: $joined cells joined the region of their lane"
+puts "Lane cells: $joined cells joined the region of the cells that they serve"
