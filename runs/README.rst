@@ -275,6 +275,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `pw1_power.rst`_
+   * - G2
+     - ``96b3116``
+     - 24
+     - global route with repair, detection region below the capture RAMs
+     - +9.1
+     - 0
+     - 
+     - 0 (7 edges over the derated capacity, 4 after repair)
+     - 
+     - 77,699
+     - 
+     - `g2_floorplan.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -296,3 +308,4 @@ free tracks is not overflow.
 .. _g1_congestion.rst: g1_congestion.rst
 .. _r1_release.rst: r1_release.rst
 .. _pw1_power.rst: pw1_power.rst
+.. _g2_floorplan.rst: g2_floorplan.rst
