@@ -41,8 +41,8 @@ foreach inst [acq_capture_rams] {
 }
 set top [expr {$yl + [acq_snap [expr {$ram_bottom - $::acq_halo - $yl}] $::acq_row]}]
 
-# Its rows hold its cells at the block's own utilization, which leaves room for scan and repair. A larger region
-# takes those rows from the other units of the column, which then no longer fit.
+# Its rows hold its cells, scan flops included, at the block's own utilization, which leaves room for repair. A larger
+# region takes those rows from the other units of the column, which then no longer fit.
 set rows [expr {int(ceil($area / $::acq_utilization / ($east - $west) / $::acq_row - 1e-6))}]
 set bottom [expr {$top - $rows * $::acq_row}]
 set region [odb::dbRegion_create $block detect]
