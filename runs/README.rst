@@ -276,7 +276,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `pw1_power.rst`_
    * - G2
-     - ``96b3116``
+     - flow of ``67db5b9``, RTL of ``a7e5bf3``
      - 24
      - global route with repair, detection region below the capture RAMs
      - +9.1

@@ -2,8 +2,9 @@ G2: a region for detection below the capture RAM row
 =====================================================
 
 G2 tries the floorplan revision that run G1 proposed, through the flow's
-global route and no further. The layout is built from commit ``96b3116`` at 4
-threads: synthesis, floorplan and placement (``make place``), then clock trees
+global route and no further. The layout is built at 4 threads from the RTL of
+commit ``a7e5bf3`` with the flow scripts of commit ``67db5b9``, which has the
+region and whose own RTL differs only by the clock gates of release 1.1: synthesis, floorplan and placement (``make place``), then clock trees
 and the flow's global route with its repair. Nothing is routed in detail.
 
 What changed
@@ -41,7 +42,7 @@ The nets across a capture RAM are counted in the flow's global route.
 
    * - figure
      - before (``a7e5bf3``)
-     - with the region (``96b3116``)
+     - with the region (``67db5b9``, RTL of ``a7e5bf3``)
    * - edges over the derated capacity, the flow's global route
      - 160 (155 after repair, all in the centre column)
      - 7 (4 after repair, 1 in the centre column)
