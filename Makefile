@@ -312,9 +312,10 @@ reset-check: $(VT_MODELS) $(if $(filter final,$(RESET_SOURCE)),check-netlist)
 
 # CLOCK GATES
 # The testbench runs on the RTL in the four-state simulator with a checker bound into the top, which judges the
-# gated clock of every lane, generator and the time search against the core's state at each edge. GATE_FAULT=lane,
-# generator or search ties the test enable of lane 5, generator 2 or the time search high in a copy of the top,
-# and the check must fail. GATE_RTL takes any other copy of the RTL.
+# gated clock of every lane, generator, detection, the time search and each RAM's macro and output register against
+# the core's state and the RAM accesses at each edge. GATE_FAULT=lane, generator or search ties the test enable of
+# lane 5, generator 2 or the time search high in a copy of the top, and the check must fail. GATE_RTL takes any other
+# copy of the RTL.
 GATE_FAULT ?=
 GATE_TESTS ?= passes power_up
 GATE_INSTANCE = $(if $(filter lane,$(GATE_FAULT)),u_lane5,$(if $(filter generator,$(GATE_FAULT)),u_gen2,u_time_search))
@@ -324,6 +325,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 GATE_FILES = $(CELL_MODELS) $(GATE_RTL) $(BENCH_FILES) \
   tests/gate_check/acq_gate_check.sv tests/gate_check/acq_gate_bind.sv
 
+# The checker's line for each gate stays in the log, and its table by group is shown.
 gate-check: $(VT_MODELS)
 	@mkdir -p $(CHECKS)/gate_fault
 	$(if $(GATE_FAULT),sed "$(GATE_PATCH)" rtl/acq_top.sv > $(CHECKS)/gate_fault/acq_top.sv \
@@ -333,7 +335,7 @@ gate-check: $(VT_MODELS)
 	for test in $(GATE_TESTS); do \
 	  log=$(CHECKS)/gate_$${test}$(if $(GATE_FAULT),_$(GATE_FAULT)).log; \
 	  $(SIMULATE) -f $(CHECKS)/gate.f --top acq_tb +test=$$test > $$log 2>&1 || status=1; \
-	  grep -v 'has no time unit' $$log | tail -24; \
+	  grep -v -e 'has no time unit' -e '^gate ' $$log | tail -24; \
 	  grep -qx 'BENCH PASS' $$log && grep -qx 'GATE PASS' $$log || status=1; \
 	done; \
 	exit $$status
