@@ -313,14 +313,48 @@ reset-check: $(VT_MODELS) $(if $(filter final,$(RESET_SOURCE)),check-netlist)
 # CLOCK GATES
 # The testbench runs on the RTL in the four-state simulator with a checker bound into the top, which judges the
 # gated clock of every lane, generator, detection, the time search and each RAM's macro and output register against
-# the core's state and the RAM accesses at each edge. GATE_FAULT=lane, generator or search ties the test enable of
-# lane 5, generator 2 or the time search high in a copy of the top, and the check must fail. GATE_RTL takes any other
-# copy of the RTL.
+# the core's state and the RAM accesses at each edge. GATE_FAULT names one of the faults below, which is written
+# into a copy of one RTL file, and the check must fail. GATE_RTL takes any other copy of the RTL.
 GATE_FAULT ?=
 GATE_TESTS ?= passes power_up
-GATE_INSTANCE = $(if $(filter lane,$(GATE_FAULT)),u_lane5,$(if $(filter generator,$(GATE_FAULT)),u_gen2,u_time_search))
-GATE_PATCH = /$(GATE_INSTANCE) (/,/test_en/ s/(scan_en)/(1'b1)/
-GATE_RTL ?= $(if $(GATE_FAULT),$(filter-out rtl/acq_top.sv,$(RTL_FILES)) $(CHECKS)/gate_fault/acq_top.sv,$(RTL_FILES))
+
+# Test enable tied high at lane 5, generator 2 and the time search
+GATE_FILE_lane := rtl/acq_top.sv
+GATE_PATCH_lane := /u_lane5 (/,/test_en/ s/(scan_en)/(1'b1)/
+GATE_FILE_generator := rtl/acq_top.sv
+GATE_PATCH_generator := /u_gen2 (/,/test_en/ s/(scan_en)/(1'b1)/
+GATE_FILE_search := rtl/acq_top.sv
+GATE_PATCH_search := /u_time_search (/,/test_en/ s/(scan_en)/(1'b1)/
+
+# Descriptor RAM's macro gate always enabled
+GATE_FILE_macro := rtl/acq_ram_64x28.sv
+GATE_PATCH_macro := s/macro_enable = ce | !rst_n/macro_enable = 1'b1/
+
+# Macro gate of every 256x64 RAM blind to writes
+GATE_FILE_write := rtl/acq_ram_256x64.sv
+GATE_PATCH_write := s/macro_enable = ce | !rst_n/macro_enable = (ce \& ~we) | !rst_n/
+
+# Output register gate of every 256x64 RAM opened by reset
+GATE_FILE_output := rtl/acq_ram_256x64.sv
+GATE_PATCH_output := s/(read_q)/(read_q | !rst_n)/
+
+# Detection's gate always enabled, or blind to its start
+GATE_FILE_detection := rtl/acq_detect.sv
+GATE_PATCH_detection := s/gate_enable = busy | !rst_n/gate_enable = 1'b1/
+GATE_FILE_detection-start := rtl/acq_detect.sv
+GATE_PATCH_detection-start := s/gate_enable = busy | !rst_n/gate_enable = busy_q | !rst_n/
+
+# Lanes' gate closed during a map readout, which reads the lane RAMs
+GATE_FILE_readout := rtl/acq_pass_seq.sv
+GATE_PATCH_readout := s/ | (ro_busy_q & ~ro_finish) | cmd_readout;/;/
+
+# Every lane RAM selected while its lane is idle
+GATE_FILE_idle-access := rtl/acq_lane.sv
+GATE_PATCH_idle-access := s/assign ram_ce = ram_read | ram_write | ro_en;/assign ram_ce = ram_read | ram_write | ro_en | ~en;/
+
+GATE_FAULT_FILE = $(GATE_FILE_$(GATE_FAULT))
+GATE_FAULT_COPY = $(CHECKS)/gate_fault/$(notdir $(GATE_FAULT_FILE))
+GATE_RTL ?= $(if $(GATE_FAULT),$(filter-out $(GATE_FAULT_FILE),$(RTL_FILES)) $(GATE_FAULT_COPY),$(RTL_FILES))
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 GATE_FILES = $(CELL_MODELS) $(GATE_RTL) $(BENCH_FILES) \
   tests/gate_check/acq_gate_check.sv tests/gate_check/acq_gate_bind.sv
@@ -328,8 +362,9 @@ GATE_FILES = $(CELL_MODELS) $(GATE_RTL) $(BENCH_FILES) \
 # The checker's line for each gate stays in the log, and its table by group is shown.
 gate-check: $(VT_MODELS)
 	@mkdir -p $(CHECKS)/gate_fault
-	$(if $(GATE_FAULT),sed "$(GATE_PATCH)" rtl/acq_top.sv > $(CHECKS)/gate_fault/acq_top.sv \
-	  && ! cmp -s rtl/acq_top.sv $(CHECKS)/gate_fault/acq_top.sv)
+	$(if $(GATE_FAULT),@test -n "$(GATE_FAULT_FILE)" || { echo "no gate fault named $(GATE_FAULT)"; exit 1; })
+	$(if $(GATE_FAULT),sed "$(GATE_PATCH_$(GATE_FAULT))" $(GATE_FAULT_FILE) > $(GATE_FAULT_COPY) \
+	  && ! cmp -s $(GATE_FAULT_FILE) $(GATE_FAULT_COPY))
 	printf '%s\n' $(GATE_FILES) > $(CHECKS)/gate.f
 	@status=0; \
 	for test in $(GATE_TESTS); do \
