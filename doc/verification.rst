@@ -200,19 +200,39 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
      - ``make check-floorplan`` on the placed DEF
      - the floorplan DEF before placement, and a lane RAM turned from MY to
        R0
-   * - clock gates on lanes, generators and time search, closed while their
-       unit is idle (see *Interface specification*, Clock gates)
+   * - the 46 clock gates of the lanes, generators, detection, time search
+       and RAMs, each open exactly when its unit or RAM needs it (see
+       *Interface specification*, Clock gates)
      - ``make gate-check``: runs ``test=passes`` and ``test=power_up`` on the
        RTL in the four-state simulator with a checker bound into ``acq_top``.
-       At every ``core_clk`` edge each of the 17 gated clocks must rise exactly
-       when its unit is busy, in reset or in scan, with the reset window taken
-       from ``core_rst_n``. A gate never seen open while busy, or never seen
-       closed while idle, fails the check too
-     - the test enable tied high at lane 5, generator 2 and the time search
-       (``GATE_FAULT=lane``, ``generator``, ``search``); copies of the RTL
-       (``GATE_RTL``) with the mutant survivors of run M3: lane 1's test
-       enable stuck at 1, lane 6's reset synchronizer releasing one edge early,
-       and the time search's gate enable without its reset term
+       At every ``core_clk`` edge each gated clock must rise exactly when its
+       condition held in the cycle before, or the core was in reset or in
+       scan. A RAM's macro needs ``ce`` at its pins, and its output register a
+       read (``ce`` high, ``we`` low) one cycle earlier and no reset.
+       Detection's span is rebuilt from ``det_start``, the pass plan and the
+       last beat of each satellite packet. A lane RAM's gates also need the
+       lane's own condition, and an access while the lane is idle fails. The
+       reset window is taken from ``core_rst_n``, and a gate is judged from
+       the edge after the first whose condition lay in reset. That is one edge
+       later for an output register, whose condition reaches one cycle further
+       back into the power-up state. A gate never seen open while needed, or
+       never seen closed while idle, fails the check too
+     - faults written into a copy of one RTL file (``GATE_FAULT``):
+
+       - the test enable tied high at lane 5, generator 2 and the time search
+         (``lane``, ``generator``, ``search``)
+       - the descriptor RAM's macro gate always enabled (``macro``)
+       - every 256x64 RAM's macro gate closed at writes (``write``)
+       - every 256x64 RAM's output register gate opened by reset (``output``)
+       - detection's gate always enabled (``detection``), or blind to
+         ``det_start`` (``detection-start``)
+       - the lanes' gate closed during a map readout (``readout``)
+       - every lane RAM selected while its lane is idle (``idle-access``)
+
+       and copies of the RTL (``GATE_RTL``) with the mutant survivors of run
+       M3: lane 1's test enable stuck at 1, lane 6's reset synchronizer
+       releasing one edge early, and the time search's gate enable without
+       its reset term
    * - SLVT at most 35% of cells
      - ``make vt-check``
      - every RVT cell made SLVT, and a limit of 5%
