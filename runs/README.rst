@@ -131,6 +131,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `m4_mutants.rst`_
+   * - M5
+     - bench and RTL of ``48ef3f5``, gate check of ``73899b7``
+     - 24
+     - mutants (RTL), gate check over 46 gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `m5_mutants.rst`_
    * - L1
      - not recorded
      - 24
@@ -300,6 +312,7 @@ free tracks is not overflow.
 .. _p1_p3_placement.rst: p1_p3_placement.rst
 .. _m1_m2_mutants.rst: m1_m2_mutants.rst
 .. _m4_mutants.rst: m4_mutants.rst
+.. _m5_mutants.rst: m5_mutants.rst
 .. _l1_l3_layout.rst: l1_l3_layout.rst
 .. _w1_signoff.rst: w1_signoff.rst
 .. _w2_w3_review.rst: w2_w3_review.rst
