@@ -151,14 +151,22 @@ mutant netlist is flat and the checker binds to the RTL's hierarchy.
 
 - 28, the reset term of the time search's gate enable lost. M4 caught it with
   ``test=power_up`` at seed 44, whose power-up state left the sweep set behind
-  a closed gate. The new flops of release 1.1 change the netlist that the
-  command simulates, and seed 44 now gives it another power-up state. The run
-  passes with the mutant on:
+  a closed gate. The RTL of release 1.1 changes the netlist that the command
+  simulates, and seed 44 now gives it another power-up state. The run passes
+  with the mutant on:
 
   .. code-block:: text
 
      [417.250 ns] after the core reset: res_tvalid 0 res_tlast 0 ring_out_frame 0 ring_out_data 00000000
      BENCH PASS
+
+  On the RTL as Verilator reads it, seed 44 still exposes the mutant, with the
+  wrong time search packet of M4:
+
+  .. code-block:: text
+
+     [185802.250 ns] ERROR beat 7: tlast 1 tdata 0000fd120801b080, expected tlast 1 tdata 7ff004e210005042 (mask ffffffffffffffff)
+     BENCH FAIL
 
   The gate check fails on it in both runs, with the gate closed through the
   reset:
