@@ -77,7 +77,7 @@ Runs
 ----
 
 The testbench has at most twelve runs, named by their plusargs, all under 40
-seconds together in Verilator (twelve now, 32.5 s of processor time in run M4,
+seconds together in Verilator (twelve now, 34.6 s of processor time in run M5,
 see *Runs*). Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
 ``fe_clk`` so that the 20,460-sample capture takes little time.
@@ -152,12 +152,15 @@ see *Runs*). Every run has a watchdog and ends with
 
 The power-up run is fixed to seed 44. In the RTL it gives a realistic power-up
 state in which the time search's gate is closed (``run_q`` and ``done_q``
-clear) while its candidate sweep (``issue_q``) is set, and it exposes the same
-fault in the netlist on which the sign-off command simulates its mutants. Only
-from such a state can a reset that fails to open the gate be seen at the
-ports, as a wrong time search packet. Most seeds clear the time search before the core reset, because its
-reset synchronizer powers up asserted in a cycle where the gate happens to be
-open, or the search starts by itself while the core runs before its reset.
+clear) while its candidate sweep (``issue_q``) is set. Only from such a state
+can a reset that fails to open the gate be seen at the ports, as a wrong time
+search packet. In run M4 the seed exposed the same fault in the netlist on
+which the sign-off command simulates its mutants. The RTL of release 1.1
+changed that netlist, and in run M5 the seed no longer exposes it there, so the
+fault survives the command's draw, and the gate check below catches it. Most
+seeds clear the time search before the core reset, because its reset
+synchronizer powers up asserted in a cycle where the gate happens to be open,
+or the search starts by itself while the core runs before its reset.
 In the four-state simulator the run starts from unknown values and passes as
 well. There the unknown enables give unknown edges that clear the flops, so
 only the gate check below sees that fault in four states.
