@@ -57,7 +57,8 @@ requirement was eased.
        stopped) and ``test=power_up`` (each reset from a random power-up
        state, one in which the time search's gate is closed with its sweep
        set); ``make gate-check`` (every gate open through its domain's
-       reset); gate-level runs from random starts and all ones in sign-off
+       reset, but the RAM output registers, which hold no control state);
+       gate-level runs from random starts and all ones in sign-off
    * - DR-5
      - An fe reset in the middle of a word drops about eight samples that the
        core cannot see, so every code phase jumps at 5 ms and the results
