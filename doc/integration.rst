@@ -76,17 +76,195 @@ Views
 -----
 
 Release 1.0 hands over the views that ``make views`` builds from commit
-``f5aa0e0``, whose two levels signed off in run R1. ``make views`` writes the
-hand-off views of both levels into ``build/views/acq`` (the frozen level) and
-``build/views/acq_eco`` (the kit-update ECO, which is the one to integrate):
+``f5aa0e0``, whose two levels signed off in run R1. The target first builds the
+final database of a level where needed (``make final`` for the frozen level
+``acq``, ``make eco`` for the kit-update ECO ``acq_eco``), then writes that
+level's views into ``build/views/acq`` or ``build/views/acq_eco``. The ECO level
+is the one to integrate.
 
-- ``acq_top.gds`` and the abstract ``acq_top.lef``
-- ``acq_top_SS.lib``, ``acq_top_TT.lib`` and ``acq_top_FF.lib``, each written
-  in a session with that corner alone, from constraints without the ports'
-  driving cells and with no clock source latency. The ECO level's views come
-  from the updated kit's Liberty and wire capacitance
-- ``acq_top.v`` (the final netlist), ``acq_top.spef`` and ``acq_top.sdc``
-- the pin orders of the north and south edges
+A check is named by the sign-off command's group as its report gives it, or by
+the make target of one of our own checks.
 
-The timing models leave out the path exceptions that have ``-through`` or
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 24 24 34
+
+   * - view
+     - level
+     - built by
+     - checked by
+     - note
+   * - GDS
+     - ``acq``
+     - ``make views`` copies the GDS of ``make final`` to
+       ``build/views/acq/acq_top.gds``.
+     - ``drc`` and ``lvs``, on the GDS that is copied.
+     - The RAMs are empty cells, because the kit has no layout for the fakeram
+       macros, so the chip's merge must supply them. DRC ran the 258 rules of
+       its deck on 94 of the die's 468 windows, and does not judge 16 rules that
+       stock blocks also break. The kit has no LVS deck, so LVS traced the metal
+       and vias to the cells' pins and extracted no devices.
+   * - GDS
+     - ``acq_eco``
+     - ``make views`` copies the GDS of ``make eco`` to
+       ``build/views/acq_eco/acq_top.gds``.
+     - ``drc`` and ``lvs``, on the GDS that is copied. ``frozen`` and
+       ``make eco-check`` hold its database to the frozen level's outline,
+       pins, clock trees and macros.
+     - As at ``acq``.
+   * - abstract LEF
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/acq_top.lef`` from the final
+       database, in the SS session.
+     - nothing
+     - It obstructs M1 to M9 over the whole block, so the chip's router takes
+       no wire across it. The chip's grid connects to the ``VDD`` and ``VSS``
+       pins on M9.
+   * - abstract LEF
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/acq_top.lef`` from the ECO's
+       final database, in the SS session.
+     - nothing
+     - The ECO keeps the outline and pins, and in R1 the file is identical to
+       that of ``acq``.
+   * - Liberty, SS
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/acq_top_SS.lib`` in a session of
+       its own.
+     - nothing
+     - 0.63 V and 100 C, from the kit's SS cell libraries. The RAMs keep
+       their typical-only fakeram views.
+   * - Liberty, TT
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/acq_top_TT.lib`` in a session of
+       its own.
+     - nothing
+     - 0.70 V and 25 C. This is the fakeram views' own condition, but the RAMs
+       still carry the 10% derate of the constraints.
+   * - Liberty, FF
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/acq_top_FF.lib`` in a session of
+       its own.
+     - nothing
+     - 0.77 V and 0 C, from the kit's FF cell libraries. The RAMs keep
+       their typical-only fakeram views.
+   * - Liberty, SS
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/acq_top_SS.lib`` in a
+       session of its own.
+     - nothing
+     - As at ``acq``, from the updated kit's cell libraries and the ECO's SPEF.
+   * - Liberty, TT
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/acq_top_TT.lib`` in a
+       session of its own.
+     - nothing
+     - As at ``acq``, from the updated kit's cell libraries and the ECO's SPEF.
+   * - Liberty, FF
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/acq_top_FF.lib`` in a
+       session of its own.
+     - nothing
+     - As at ``acq``, from the updated kit's cell libraries and the ECO's SPEF.
+   * - netlist
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/acq_top.v`` from the final
+       database, in the SS session.
+     - Nothing reads this file. ``equiv``, ``rtl`` and ``gatesim`` check the
+       netlist of the same database, which the sign-off command reads from the
+       final DEF, and ``make scan-check`` and ``make reset-check`` simulate one
+       written from the same database.
+     - It holds the taps, fillers and decaps as unconnected instances, and no
+       supply connections. Each RAM is an instance of ``fakeram_256x64`` or
+       ``fakeram7_64x28`` named ``u_macro`` inside its wrapper.
+   * - netlist
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/acq_top.v`` from the ECO's
+       final database, in the SS session.
+     - Nothing reads this file. ``equiv``, ``rtl``, ``gatesim`` and ``frozen``
+       check the netlist of the same database, and ``make scan-check``,
+       ``make reset-check`` and ``make eco-check`` check that database.
+     - As at ``acq``, with the updated kit's cells.
+   * - SPEF
+     - ``acq``
+     - ``make views`` copies the SPEF of ``make final`` to
+       ``build/views/acq/acq_top.spef``.
+     - Nothing reads this file. The ``parasitics`` group checks the sign-off
+       command's own extraction.
+     - It comes from the flow's extraction with the kit's rules, not from the
+       sign-off command's, and holds one set of parasitics for every corner.
+       The three Liberty models were written with it.
+   * - SPEF
+     - ``acq_eco``
+     - ``make views`` copies the SPEF of ``make eco`` to
+       ``build/views/acq_eco/acq_top.spef``.
+     - nothing
+     - As at ``acq``, extracted with the updated kit's rules, which raise the
+       wire capacitance.
+   * - SDC
+     - ``acq``
+     - ``make views`` copies the SDC of ``make final`` to
+       ``build/views/acq/acq_top.sdc``.
+     - Nothing reads this file. The ``sdc``, ``constrained`` and
+       ``exceptions`` groups check the committed constraints.
+     - These are the functional constraints as the flow carries them on from
+       the clock tree step. The port delays count from a register's clock pin
+       inside the block (``-reference_pin``), so they fit this netlist alone.
+       ``scan_en`` is left free, and the setup from ``scan_in`` and every path
+       to ``scan_out`` are false. Shift mode is not handed over. The sign-off
+       command times both modes from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``.
+   * - SDC
+     - ``acq_eco``
+     - ``make views`` copies the SDC of ``make eco``, which is the frozen
+       level's, to ``build/views/acq_eco/acq_top.sdc``.
+     - nothing
+     - The same file as at ``acq``, because the ECO changes no constraint and
+       keeps the instances that it names.
+   * - north pin order
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/pin_order_north.txt`` from the
+       final DEF.
+     - ``rebuilt`` compares it with the committed
+       ``views/pin_order_north.txt``.
+     - Pins from west to east, each with its layer and its distance in um from
+       the die's west edge. The neighbours take the committed copy.
+   * - north pin order
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/pin_order_north.txt`` from
+       the ECO's final DEF.
+     - ``rebuilt`` compares it with the same committed file, and ``frozen``
+       checks that the ECO kept the pin order.
+     - As at ``acq``.
+   * - south pin order
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/pin_order_south.txt`` from the
+       final DEF.
+     - ``rebuilt`` compares it with the committed
+       ``views/pin_order_south.txt``.
+     - As for the north edge.
+   * - south pin order
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/pin_order_south.txt`` from
+       the ECO's final DEF.
+     - ``rebuilt`` compares it with the same committed file, and ``frozen``
+       checks that the ECO kept the pin order.
+     - As at ``acq``.
+
+Each Liberty model is written in a session with that corner's libraries alone,
+from the level's SDC without the ports' driving cells, with propagated clocks
+and no clock source latency, and with the level's SPEF. Its arcs start at the
+pins, and the clock trees' delay is inside them. The models hold timing only,
+with no power. They leave out the path exceptions that have ``-through`` or
 ``-to``, so they can be tighter than the block's own constraints.
+
+The 14 RAMs are fakeram macros of the kit, whose views are typical only
+(0.7 V, 25 C). The constraints derate the RAMs' delays by 10% either way at
+each corner, and the sign-off timing and the Liberty models rest on these
+views, so the timing of the RAM paths at SS and FF is an estimate. So is the
+RAMs' power, 60.5 of the 68.6 mW that the workload draws at TT in R1, and so is
+the static drop, which assumes 3 mW for each 256x64 RAM and 1 mW for the 64x28.
+The fakeram views charge the clock pin at each clock edge whatever ``ce_in`` is,
+while the clock-pin energy of a real RAM depends on its enable. The chip's power
+budget must take the RAMs from the real macros' views and the workload's enable
+activity.
