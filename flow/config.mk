@@ -57,9 +57,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC := $(SDC_FILE)
 
 # TIMING REPAIR
-# Every RAM input needs 50 ps of hold at each corner, and sign-off reads hold a little apart from the flow.
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+# Every RAM input needs 50 ps of hold at each corner, and sign-off reads hold a little apart from the flow. The
+# setup margin is kept for the kit update, whose wire capacitance and banned cells take about 40 ps from the
+# frozen level's worst paths.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 30
 
 # ROUTING
 # A detailed route that has not closed by then will not close by more rounds.
