@@ -230,6 +230,24 @@ congestion-picture:
 	$(PIN) python3 scripts/congestion_picture.py $(CONGESTION)/grid.txt --out doc/congestion.png
 	sed -n '/^Each net/q;p' $(CONGESTION)/report.txt
 
+# CLOCK GATE TIMING
+# Clock arrival at the RAMs against the registers, and slack at the gates' enables and around the gated RAMs,
+# at SS and FF on the final database and its extraction. The flow's constraints name the slow library in their
+# driving cells, so a copy without those lines serves both corners.
+GATE_TIMING := $(BUILD)/gate_timing
+
+.PHONY: gate-timing
+gate-timing: $(RESULTS)/6_final.gds
+	mkdir -p $(GATE_TIMING)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(GATE_TIMING)/final.sdc
+	for corner in SS FF; do \
+	  LIB_FILES="$$(echo $(SYNTH_LIBS) | sed "s/_SS_/_$${corner}_/g") $(MACRO_LIBS)" CORNER_NAME=$$corner \
+	  DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(GATE_TIMING)/final.sdc SPEF_FILE=$(RESULTS)/6_final.spef \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/gate_timing.tcl > $(GATE_TIMING)/$$corner.log 2>&1 \
+	  || { tail $(GATE_TIMING)/$$corner.log; exit 1; }; \
+	  sed -n '/^corner/,$$p' $(GATE_TIMING)/$$corner.log; \
+	done
+
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/placed.def
 

@@ -481,18 +481,55 @@ commands while no snapshot runs, so only parts of it could be gated. Banks of
 eight or more flops with a shared load enable, other than the RAM output
 registers, keep their muxes.
 
-The gates' timing at SS:
+Each gate latches its enable while ``core_clk`` is low, so the enable must
+settle before the rising edge at the gate's own clock pin, as a flop's data
+must, with the cell's setup time. The enables are:
 
-- A gate latches its enable while ``core_clk`` is low, so the enable must
-  settle before the rising edge at the gate, as a flop's data must. The macro
-  gate's enable is ``ce``, which the macro already needed 50 ps before its own
-  edge. The gate stands beside the macro's clock pin, and its clock pin hangs
-  on the leaf of the register tree nearest to it, so the macro's edge now
-  comes one gate delay after that leaf's registers.
-- Every path out of a macro therefore loses one gate delay, and every path
-  into a macro needs one gate delay more for hold.
-- The output register's gate has ``read_q``, a flop beside it, as its enable.
-- Detection's enable is its own ``busy`` flop and the sequencer's ``det_start``.
+- for a RAM's macro, ``ce`` ORed with the inverted reset, so the gate sees
+  ``ce`` through one more gate and earlier than the macro's own pin would;
+- for a RAM's output register, ``read_q``, a flop beside the gate;
+- for detection, its ``busy`` flop and the sequencer's ``det_start``.
+
+The macro gate has no tree below it. The flow places it beside the macro's
+clock pin, gives it the drive of five for the pin's 25 fF, and hangs its clock
+pin one buffer above the nearest register leaf, so that the gate's delay takes
+the place of the leaf buffer's. The output-register gates and detection's gate
+get trees of their own, which the tree builder balances with the rest. On the
+frozen level's final database with its extraction (``make gate-timing``,
+commit ``201dfdf``) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - RAM clock pins after the registers' mean arrival
+     - 5 to 34 ps
+     - 1 to 18 ps
+   * - RAM gate and its wire
+     - 56 to 61 ps
+     - 29 to 33 ps
+   * - setup slack at the RAM gates' enables
+     - +200 ps
+     - 
+   * - setup slack at the other gates' enables
+     - +249 ps
+     - 
+   * - setup slack from the RAM output registers and from detection
+     - +139 and +141 ps
+     - 
+   * - setup slack at the RAM inputs
+     - +216 ps
+     - 
+   * - hold slack at the RAM inputs
+     - +81 ps
+     - +15 ps
+
+Because the RAMs are clocked a little after the registers, paths into a RAM
+gain setup and lose hold by that much, and the path from a macro to its
+output register loses it. None of these paths is near critical. The figures
+come without the ports' driving cells, which name the slow library.
 
 Floorplan
 ---------
