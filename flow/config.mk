@@ -20,7 +20,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline follows the netlist's area at 50% utilization, so it is set in the hook, not here.
+# The outline is held to the netlist's area at 50% utilization and kept as frozen, so it is set in the hook.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
