@@ -84,12 +84,15 @@ note "swapped in place: $swapped"
 slacks "after the swaps"
 
 # STRONGER FLOPS
-# A flop that starts or ends a failing path after its swap takes the LVT x2 drive instead, which is wider and
-# is legalized nearby. The reset synchronizers' flop has no x2 and stays RVT.
+# A flop that starts or ends a path within the repair's setup margin after its swap takes the LVT x2 drive
+# instead, which is wider and is legalized nearby. Every path into an endpoint counts, not only its worst, since
+# on the carry chains each start flop of an adder is within a few ps of the others, and the adders' full adders
+# come in one drive only, so that repair cannot make up for a slow flop. The reset synchronizers' flop has no x2
+# and stays RVT.
 set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set flops {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 10 -slack_max 25] {
     foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       if {$inst eq "NULL"} continue
@@ -110,9 +113,13 @@ note "flops at LVT x2: $upsized"
 slacks "after the stronger flops"
 
 # TIMING REPAIR
+# The margins are those of the frozen level's repair, less what routing is seen to take back. On the carry
+# chains the repair weighs one percent of the period against 2.6% of area and stops short, so it is told that
+# area counts for little here: the ECO adds a few hundred cells to a block at 55% utilization.
+set_opt_config -area_per_period 20
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 25
+repair_timing -hold -hold_margin 20
 slacks "after repair"
 
 # LEGALIZATION
