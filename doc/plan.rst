@@ -496,7 +496,7 @@ pin one buffer above the nearest register leaf, so that the gate's delay takes
 the place of the leaf buffer's. The output-register gates and detection's gate
 get trees of their own, which the tree builder balances with the rest. On the
 frozen level's final database with its extraction (``make gate-timing``,
-commit ``201dfdf``) this gives:
+commit ``4a80e57``) this gives:
 
 .. list-table::
    :header-rows: 1
@@ -505,25 +505,25 @@ commit ``201dfdf``) this gives:
      - SS
      - FF
    * - RAM clock pins after the registers' mean arrival
-     - 5 to 34 ps
-     - 1 to 18 ps
+     - 11 to 25 ps
+     - −1 to 17 ps
    * - RAM gate and its wire
-     - 56 to 61 ps
-     - 29 to 33 ps
+     - 58 to 63 ps
+     - 30 to 34 ps
    * - setup slack at the RAM gates' enables
-     - +200 ps
+     - +224 ps
      - 
    * - setup slack at the other gates' enables
-     - +249 ps
+     - +270 ps
      - 
    * - setup slack from the RAM output registers and from detection
-     - +139 and +141 ps
+     - +77 and +84 ps
      - 
    * - setup slack at the RAM inputs
-     - +216 ps
+     - +257 ps
      - 
    * - hold slack at the RAM inputs
-     - +81 ps
+     - +78 ps
      - +15 ps
 
 Because the RAMs are clocked a little after the registers, paths into a RAM
