@@ -132,7 +132,7 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - `m4_mutants.rst`_
    * - M5
-     - bench and RTL of ``48ef3f5``, gate check of ``73899b7``
+     - bench and RTL of ``48ef3f5``, gate check of ``65b4bbe``
      - 24
      - mutants (RTL), gate check over 46 gates
      - 

@@ -24,7 +24,7 @@ arrives, still decided by the power-up state, which the four-state simulator
 holds as unknown. That gave 14 unknown faults on the true RTL in
 ``test=power_up``.
 
-Both runs pass on the RTL of commit ``73899b7``, in 5.6 s for the two runs at
+Both runs pass on the RTL of commit ``65b4bbe``, in 5.6 s for the two runs at
 three threads:
 
 .. code-block:: text
