@@ -392,9 +392,14 @@ die of 511.92 × 85.32 um (43,677 um2) around a core of 507.60 × 81.00 um. The
 first freeze had 74,155 cells and a die of 505.44 × 84.24 um. Later changes to
 the RTL go through an ECO.
 
-For release 1.1 the freeze is lifted for the clock gates of *Power and clock
-gating*, and it is renewed once the revision's first routed layout has been
-through a whole sign-off run. The outline stays as frozen for release 1.0.
+For release 1.1 the freeze was lifted for the clock gates of *Power and clock
+gating* and for a comment that the review found wrong (DR-26). It was renewed
+with release run R2, the first whole sign-off run of the revision's layout, at
+commit ``6908dcc``. The RTL last changed in commit ``2c6eeb0``. The gates took
+the load-enable muxes of the RAM output registers away, so the design now has
+75,765 synthesized cells of 11,082 um2, which fill the kept core to 49.37% at
+the start. The outline stays as frozen for release 1.0, and one row less would
+also hold the netlist at 50%.
 
 Cells and area
 --------------
@@ -540,9 +545,12 @@ fix its height, so the lanes are laid side by side along the 512 um width.
 - Centre column: the five capture RAMs and the descriptor RAM stand in one row
   along the north edge, in pairs back to back so that every pin edge faces a
   channel, next to the sample pins. The column is the RAMs' 98.2 um plus two
-  inner channels of 20 um and two edge channels of 6 um, 150.2 um. The
-  sequencer, generators, crossbar, detection, time search, ring node and
-  results fill the rest of the column.
+  inner channels of 20 um and two edge channels of 6 um, 150.2 um. Detection
+  has a region of its own just below the RAM row, under the middle RAM pair,
+  with as many rows as hold its cells at 50% (53.5 × 12.4 um in run G2), so
+  that the lanes' summaries and the second-peak round trip run under the
+  RAMs and not across them on M6. The sequencer, generators, crossbar, time
+  search, ring node and results fill the rest of the column.
 - Lanes: lanes 0 to 3 west and 4 to 7 east of the column, each in a slice of
   (507.60 − 150.2) / 8 = 44.7 um with a region guide for its cells. Each lane
   RAM stands on the south edge of its slice with its pins (west edge, M4)

@@ -299,6 +299,30 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 77,699
      - 
      - `g2_floorplan.rst`_
+   * - L4
+     - ``ecd8f40`` to ``4a80e57``
+     - 24
+     - release 1.1 layout tries, both levels, ``slack`` and ``electrical`` only
+     - +59.5 / −1.5 (L4c)
+     - 
+     - +13.3 / +19.6 (L4c)
+     - 
+     - 0
+     - 75,765
+     - 
+     - `l4_closure.rst`_
+   * - R2
+     - ``6908dcc``
+     - 24
+     - release 1.1: ``make signoff --release`` on a clean clone, both levels
+     - +50.8 / +16.0
+     - 0
+     - +15.0 / +19.1
+     - 0 (3 edges over the derated capacity, 2 after repair)
+     - 0
+     - 75,765
+     - 13,276 / 13,433
+     - `r2_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -322,3 +346,5 @@ free tracks is not overflow.
 .. _r1_release.rst: r1_release.rst
 .. _pw1_power.rst: pw1_power.rst
 .. _g2_floorplan.rst: g2_floorplan.rst
+.. _l4_closure.rst: l4_closure.rst
+.. _r2_release.rst: r2_release.rst
