@@ -79,7 +79,8 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(DESIGN).v
 # The stock flow does not follow every hook, so a stage starts clean whenever its inputs change.
 FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/regions.tcl flow/pdn.tcl
-PLACE_FILES := flow/lane_cells.tcl flow/scan_stitch.tcl flow/place_gate.tcl flow/write_def.tcl
+PLACE_FILES := flow/lane_cells.tcl flow/scan_stitch.tcl flow/resize_pre.tcl flow/spares.tcl flow/spare_cells.tcl \
+  flow/place_gate.tcl flow/write_def.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 

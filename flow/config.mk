@@ -41,11 +41,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/lane_cells.tcl
 
-# SCAN CHAINS
-# Stitched by location after global placement, unless SCAN_STITCH is 0.
-ifneq ($(SCAN_STITCH),0)
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-endif
+# SCAN CHAINS AND SPARE CELLS
+# The chains are stitched by location after global placement, unless SCAN_STITCH is 0, and the spare cells are
+# placed after them, ahead of repair and detailed placement.
+export SCAN_STITCH ?= 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 
 # CLOCK TREE
 # One buffer size keeps the tree's stages alike at both corners. Timing is repaired in the hook, after the RAMs
