@@ -264,7 +264,9 @@ KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS := $(foreach class,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_$(class)_RVT_TT_*.v))
 VT_MODELS := $(CHECKS)/vt_cells.v
 CELL_MODELS := $(KIT_MODELS) $(VT_MODELS) models/fakeram_256x64.v models/fakeram7_64x28.v
-OWN_CHECKS := scan-check reset-check gate-check vt-check util-check
+OWN_CHECKS := scan-check reset-check gate-check vt-check util-check spare-report
+# Spare cells that a metal-only fix has connected
+SPARES_USED ?=
 SLVT_LIMIT_PCT := 35
 STARTING_UTILIZATION_PCT := 50
 OUTLINE_ASPECT := 6
@@ -300,7 +302,8 @@ $(VT_MODELS): scripts/vt_cells.py
 	python3 scripts/vt_cells.py $(KIT_MODELS) --out $@
 
 # SCAN SHIFT
-# SCAN_FAULT=swap or cut runs the check on a copy of the netlist with a broken chain, and must fail.
+# SCAN_FAULT=swap, cut or bypass runs the check on a copy of the netlist with a broken chain, or with a flop taken
+# out of one, and must fail.
 SCAN_FAULT ?=
 SCAN_NETLIST = $(if $(SCAN_FAULT),$(CHECKS)/scan_fault_$(SCAN_FAULT).v,$(CHECK_NETLIST))
 
@@ -308,7 +311,7 @@ scan-check: check-netlist $(VT_MODELS)
 	$(if $(SCAN_FAULT),python3 scripts/scan_check.py $(CHECK_NETLIST) --chains $(CHECKS)/chains.txt \
 	  --fault $(SCAN_FAULT) --faulty-netlist $(SCAN_NETLIST) > $(CHECKS)/scan_fault.log && grep fault $(CHECKS)/scan_fault.log)
 	printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) scripts/scan_check_tb.sv > $(CHECKS)/scan.f
-	@python3 scripts/scan_check.py $(SCAN_NETLIST) --chains $(CHECKS)/chains.txt; traced=$$?; \
+	@python3 scripts/scan_check.py $(SCAN_NETLIST) --chains $(CHECKS)/chains.txt --used $(SPARES_USED); traced=$$?; \
 	$(SIMULATE) -f $(CHECKS)/scan.f --top scan_check_tb +chains=$(CHECKS)/chains.txt > $(CHECKS)/scan.log 2>&1; \
 	simulated=$$?; \
 	grep -v 'has no time unit' $(CHECKS)/scan.log | tail -40; \
@@ -416,9 +419,23 @@ util-check:
 	  ASPECT=$(OUTLINE_ASPECT) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/util_check.tcl \
 	  > $(CHECKS)/util.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/util.log; exit $$status
 
+# SPARE CELLS
+# The spare list of the database, and its checks: ties, open outputs, each cluster's mix and the distance from
+# every logic cell to a spare flop. SPARES_USED names the spares that a metal-only fix has connected.
+# SPARE_FAULT=untied, connected, mix or distance plants a fault in memory, and the check must fail.
+SPARE_REPORT = SPARES_USED="$(SPARES_USED)" SPARE_FAULT=$(SPARE_FAULT) $(PIN) $(LAYOUT_EXE) -exit -no_init \
+  -threads $(THREADS) scripts/spare_report.tcl
+
+.PHONY: spare-report
+spare-report:
+	@test -f $(CHECK_DB) || { echo "$(CHECK_DB) does not exist"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(CHECK_DB) REPORT_FILE=$(CHECKS)/spares.txt $(SPARE_REPORT) > $(CHECKS)/spares.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|generated-by\|^read ' $(CHECKS)/spares.log; exit $$status
+
 # HAND-OFF VIEWS
-# For each level in build/views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC, and the pin
-# orders of the north and south edges for the neighbours. The frozen level's pin orders are also committed in
+# For each level in build/views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC, the pin
+# orders of the north and south edges for the neighbours, and the spare list. The frozen level's pin orders are also committed in
 # views/, and sign-off compares them with both levels.
 VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
@@ -428,7 +445,7 @@ views: $(VIEWS)/acq/views.done $(VIEWS)/acq_eco/views.done
 
 # level_views: level, results folder, slow Liberty files
 define level_views
-$(VIEWS)/$(1)/views.done: $(2)/6_final.gds flow/views.tcl scripts/pin_order.py
+$(VIEWS)/$(1)/views.done: $(2)/6_final.gds flow/views.tcl scripts/pin_order.py scripts/spare_report.tcl
 	rm -rf $(VIEWS)/$(1)
 	mkdir -p $(VIEWS)/$(1)
 	for corner in $(VIEW_CORNERS); do \
@@ -442,6 +459,8 @@ $(VIEWS)/$(1)/views.done: $(2)/6_final.gds flow/views.tcl scripts/pin_order.py
 	cp $(2)/6_final.sdc $(VIEWS)/$(1)/acq_top.sdc
 	python3 scripts/pin_order.py $(2)/6_final.def --edge north --out $(VIEWS)/$(1)/pin_order_north.txt
 	python3 scripts/pin_order.py $(2)/6_final.def --edge south --out $(VIEWS)/$(1)/pin_order_south.txt
+	DATABASE=$(2)/6_final.odb REPORT_FILE=$(VIEWS)/$(1)/spares.txt $(SPARE_REPORT) > $(VIEWS)/$(1)/spares.log 2>&1 \
+	  || { grep FAIL $(VIEWS)/$(1)/spares.log; exit 1; }
 	touch $$@
 endef
 
@@ -449,7 +468,8 @@ $(eval $(call level_views,acq,$(RESULTS),$(SYNTH_LIBS) $(MACRO_LIBS)))
 $(eval $(call level_views,acq_eco,$(ECO_RESULTS),$(KIT_SLOW_LIBS)))
 
 # ECO CHECK
-# The ECO level holds no banned cell of the updated kit, and its macros stand as in the frozen level.
+# The ECO level holds no banned cell of the updated kit, and its macros and spare cells stand as in the frozen
+# level. ECO_FAULT=banned, macro or spare plants a fault in memory, and the check must fail.
 .PHONY: eco-check
 eco-check: $(KIT)/banned.txt
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "$(ECO_RESULTS)/6_final.odb does not exist"; exit 1; }

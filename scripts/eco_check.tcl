@@ -17,6 +17,13 @@ foreach {line name master x y orient} [regexp -all -inline -line \
   dict set macros $name [list $master $x $y $orient]
 }
 
+# Spare cells likewise
+set spares {}
+foreach {line name master x y orient} [regexp -all -inline -line \
+    {^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $def] {
+  dict set spares $name [list $master $x $y $orient]
+}
+
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu_scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
@@ -31,6 +38,12 @@ if {$fault eq "banned"} {
       break
     }
   }
+} elseif {$fault eq "spare"} {
+  set inst [$block findInst [lindex [dict keys $spares] 0]]
+  set twin [string map {_ASAP7_75t_L _ASAP7_75t_R} [[$inst getMaster] getName]]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  puts "eco_check: fault planted, [$inst getName] made $twin"
 } elseif {$fault eq "macro"} {
   set inst [$block findInst [lindex [dict keys $macros] 0]]
   lassign [$inst getLocation] x y
@@ -69,8 +82,35 @@ dict for {name then} $macros {
   }
 }
 
-set text "$found banned instances, [dict size $macros] macros of which $moved changed"
-if {$found || $moved || ![dict size $macros]} {
+# SPARES
+set changed 0
+dict for {name then} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco_check: spare $name is missing"
+    incr changed
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set orient [dict get {R0 N R90 W R180 S R270 E MY FN MX FS MXR90 FE MYR90 FW} [$inst getOrient]]
+  set now [list [[$inst getMaster] getName] [expr {round($x / $dbu_scale)}] [expr {round($y / $dbu_scale)}] $orient]
+  if {$now ne $then} {
+    if {$changed < 10} {
+      puts "eco_check: spare $name was $then and is $now"
+    }
+    incr changed
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $spares [$inst getName]]} {
+    incr added
+  }
+}
+
+set text "$found banned instances, [dict size $macros] macros of which $moved changed,\
+  [dict size $spares] spare cells of which $changed changed and $added added"
+if {$found || $moved || $changed || $added || ![dict size $macros] || ![dict size $spares]} {
   puts "FAIL $text"
   exit 1
 }

@@ -110,6 +110,13 @@ def plant_fault(path, fault, cells, chains, output):
         flop = chains[5][0][len(chains[5][0]) // 3]
         text = replace_pin(text, flop, "SE", "1'b0")
         print(f"fault: SE of {flop} cut from scan_en and tied low")
+    elif fault == "bypass":
+        # The chain skips a flop, which then shifts into itself and lies on no chain.
+        flops = chains[8][0]
+        flop, following = flops[len(flops) // 2], flops[len(flops) // 2 + 1]
+        text = replace_pin(text, following, "SI", cells[flop][1]["SI"])
+        text = replace_pin(text, flop, "SI", cells[flop][1]["QN"])
+        print(f"fault: {flop} taken out of chain 8")
     open(output, "w").write(text)
 
 
@@ -126,8 +133,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", required=True, help="chain table for the testbench")
-    parser.add_argument("--fault", choices=["swap", "cut"], help="write a faulty copy of the netlist")
+    parser.add_argument("--fault", choices=["swap", "cut", "bypass"], help="write a faulty copy of the netlist")
     parser.add_argument("--faulty-netlist", help="where the faulty copy goes")
+    parser.add_argument("--used", nargs="*", default=[], help="spare cells that a fix has connected")
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
@@ -151,7 +159,10 @@ def main():
     placed = [flop for flops, _ in chains for flop in flops]
     if len(placed) != len(set(placed)):
         failures.append(f"{len(placed) - len(set(placed))} flops lie on two chains")
-    missing = scan_flops - set(placed)
+    # Free spare flops stay outside the chains. A used one must be on a chain like any other flop.
+    spares = {flop for flop in scan_flops - set(placed) if flop.startswith("spare_") and flop not in args.used}
+    print(f"spares: {len(spares)} free spare flops outside the chains, {len(args.used)} spares used")
+    missing = scan_flops - set(placed) - spares
     if missing:
         failures.append(f"{len(missing)} scan flops lie on no chain, such as {sorted(missing)[0]}")
 

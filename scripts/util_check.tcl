@@ -54,8 +54,12 @@ puts [format "core %.3f x %.3f um: starting utilization %.2f%%, %.2f%% with one 
 set placed_cells 0.0
 set taps 0.0
 set macros 0.0
+set spares 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    set spares [expr {$spares + [area_of $master]}]
+  }
   if {[$master isBlock]} {
     set macros [expr {$macros + [area_of $master]}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -67,6 +71,8 @@ foreach inst [$block getInsts] {
 set placed [expr {100.0 * ($placed_cells + $taps + $macros) / ($core_width * $core_height)}]
 puts [format "placed: cells %.1f um2 (%+.1f%% on synthesis), taps %.1f um2, macros %.1f um2, utilization %.2f%%" \
   $placed_cells [expr {100.0 * ($placed_cells / $synth_cells - 1)}] $taps $macros $placed]
+puts [format "spare cells and their ties: %.1f um2, utilization %.2f%% without them" $spares \
+  [expr {100.0 * ($placed_cells - $spares + $taps + $macros) / ($core_width * $core_height)}]]
 
 set failed 0
 if {abs($macros - $synth_macros) > 0.01} {
