@@ -141,9 +141,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 # FINAL DATABASE, DEF AND GDS
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/layer_rc.tcl
+# The GDS merge writes the time of day into the GDS, so its dates are set to a fixed one, and a second build
+# from the same commit gives the same bytes.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/layer_rc.tcl scripts/gds_dates.py
 	$(ORFS) clean_finish
 	$(ORFS) finish
+	python3 scripts/gds_dates.py $@
 
 # KIT-UPDATE ECO
 # The updated kit is written from the installed one at build time. The ECO runs on the frozen routed database,
@@ -174,9 +177,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(KIT)/banned.txt flow/eco.t
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cat $(REPORTS)/eco.txt
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb scripts/gds_dates.py
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RCX_RULES=$(KIT)/rcx_patterns.rules SET_RC_TCL=$(KIT)/setRC.tcl \
 	  do-6_report do-gds
+	python3 scripts/gds_dates.py $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # CHECKS
