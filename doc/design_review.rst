@@ -311,3 +311,129 @@ and only a comment in the RTL changed.
      - low
      - Each statement is corrected, and the lane's comment in the RTL too
      - none needed (text)
+
+Release 1.2 puts spare cells into the base of both levels (*Plan*, Spare cells),
+with the RTL unchanged. The plan's section went to two reviewers who had no part
+in it, with the requirements. They worked through a fix of one flop and three
+gates in the result merge, in lane 5 and in the time search, a fix whose flop
+must be reset and in a chain, the kit update meeting a spare, scan shift and
+capture with the spares present, a cluster beside a RAM or on a region
+boundary, and the fanout of a tie cell. Every cell of the mix exists in the kit
+and none is banned by the update, and the counts, tie fanouts and the 49.3 um
+worst distance recomputed as stated. The faults below came back, one of them in
+a check and the rest in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-27
+     - The spare report measured the distance to a free spare flop. A fix that
+       takes both flops of ``mouth1w`` leaves the top of inner channel 1 57 um
+       from a free flop, and one that takes ``lane7a`` leaves the cells beside
+       lane 7's RAM at 52 um, so the report would fail a fix that the plan
+       allows
+     - high
+     - The 50 um rule applies to every spare flop, used or free, and the
+       report gives the distance to the nearest free one beside it. The plan
+       advises taking a fix's flops from two clusters
+     - ``make spare-report`` (``SPARE_FAULT=distance``), run SP2
+   * - DR-28
+     - A used flop was to join "the nearest leaf" of its clock tree. In lane 5
+       that may be the free clock or the RAM output register's gate, on which
+       the flop loads while the lane's gate is closed, or only after RAM reads
+     - medium
+     - The flop joins a leaf of the same clock and clock gate as the register
+       that the RTL patch adds
+     - the fix level's sign-off (``clocks``, ``equiv``); none in this release
+   * - DR-29
+     - The scan check excused every spare flop by name, so a used flop left
+       off its chain would pass. A used flop also lengthens its chain and
+       inverts what follows it
+     - medium
+     - Only free spares (not in ``SPARES_USED``) are excused. Lengths and
+       inversions come from the netlist under test
+     - ``make scan-check`` with a spare named in ``SPARES_USED`` fails;
+       ``SCAN_FAULT=bypass`` fails
+   * - DR-30
+     - "The chain that passes nearest" may be a ``ring_clk`` or ``fe_clk``
+       run, and the mix has no lockup latch
+     - medium
+     - The used flop goes into a chain next to a flop of its own clock, so no
+       new change of clock arises inside a chain
+     - the fix level's ``make scan-check`` and ``crossings``; none in this
+       release
+   * - DR-31
+     - Equivalence with no entry holds for free spares only. A used flop has a
+       spare's name and may hold the inverse of the patched RTL's register
+     - medium
+     - The free spares need no entry (run SP2). The fix level pairs each used
+       flop with its RTL register and polarity by a map kept with the patch
+     - ``equiv`` and ``make equivalence`` in run SP2; the fix level
+   * - DR-32
+     - The 50 um grid had no timing basis. An x1 spare gate reached over
+       50 um costs about 100 ps at SS with the update's wire capacitance, more
+       than many paths have, and the tap accumulate loop has 1.8 ps
+     - medium
+     - The plan gives the cost, about 1 ps a micron, the stronger cells for
+       legs over 20 um, and the rule that a fix checks its paths' slack first.
+       Paths with less slack than the detour cannot take a spare gate
+     - none needed (text); the fix level's ``slack``
+   * - DR-33
+     - The scan flop has only QN. An ``AND2`` of data and reset on D makes the
+       output reset to 1 and invert, and a ``NOR2`` with the active-low reset
+       holds the flop at one value
+     - medium
+     - The plan gives ``NAND2(d, rst_n)`` for a reset to 0 and
+       ``AND2(~d, rst_n)`` for a reset to 1, and two inverters with an
+       ``AO22`` for a load enable
+     - none needed (text)
+   * - DR-34
+     - A metal-only fix had no place in the flow, and nothing would show that
+       it changed metal only: ``make eco`` repairs and legalizes, and
+       ``make eco-check`` compares only the spares
+     - medium
+     - The plan makes the fix a step of its own on the kit-update database,
+       with its patch and sign-off configuration, and names the check that it
+       needs (no cell but a used spare changed, only nets on used spares)
+     - open: the check belongs to the release that makes the first fix
+   * - DR-35
+     - Only ``mouth0e`` and ``mouth1w`` lie in detection's region, whose sides
+       fall on the middles of the inner channels
+     - low
+     - Corrected in the plan
+     - none needed (text)
+   * - DR-36
+     - A cluster takes 10.9 um of row, which does not fit "two or three rows"
+       of "about 6 um" at half width, the 13 um from the pin edge holds for the
+       centre only, and the centre row and the descriptor cluster had no
+       position
+     - low
+     - The plan gives two rows of about 6.5 um, each cluster's centre, the
+       distances to the near side and the area (103.1 um², 0.25% of the core)
+     - ``make spare-report`` list, run SP2
+   * - DR-37
+     - The 70 spare flops' clock pins on ties are unclocked in timing, which
+       the plan did not say
+     - low
+     - The plan states it, and that any other unclocked register is a fault
+     - ``constrained`` and ``structure`` in run SP2
+   * - DR-38
+     - The reason for leaving the spare flops without ``dont_touch`` (the tree
+       builder) does not apply to a flop off the tree
+     - low
+     - The reason is restated: the clock tree step is reported to stop on one
+       wherever it stands. Repair has no timed path through them, and the spare
+       report and ``make eco-check`` see any change
+     - ``make spare-report`` (mix) and ``make eco-check`` in run SP2
+   * - DR-39
+     - The requirements ask that every cell serve the function, and the plan
+       gave no reason for 875 unused cells
+     - low
+     - The plan states that they are there for metal-only fixes
+     - none needed (text)

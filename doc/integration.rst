@@ -251,6 +251,22 @@ the make target of one of our own checks.
      - ``rebuilt`` compares it with the same committed file, and ``frozen``
        checks that the ECO kept the pin order.
      - As at ``acq``.
+   * - spare list
+     - ``acq``
+     - ``make views`` writes ``build/views/acq/spares.txt`` from the final
+       database, as ``make spare-report`` does.
+     - ``make spare-report``, which also fails the views on a fault.
+     - Each spare cell and tie with its cluster, cell, centre in um from the
+       die's origin, and whether it is free or used. See *plan*, Spare cells,
+       for the mix, the grid and how a metal-only fix uses them.
+   * - spare list
+     - ``acq_eco``
+     - ``make views`` writes ``build/views/acq_eco/spares.txt`` from the ECO's
+       final database.
+     - ``make spare-report``, and ``make eco-check``, which confirms that the
+       ECO kept every spare's cell, place and orientation.
+     - The list to start a metal-only fix from, since the fix is made on this
+       level. Every spare is free in this release.
 
 Each Liberty model is written in a session with that corner's libraries alone,
 from the level's SDC without the ports' driving cells, with propagated clocks

@@ -594,6 +594,202 @@ configuration of ``acq_eco`` holds the layout to them in its ``[frozen]``
 table. ``make eco-check`` confirms that no banned cell is left and that the
 macros stand where the frozen level has them.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a fault found after tape-out can be
+fixed by changing metal only. They serve no function until a fix connects them,
+and that is their reason to be in the block. The fixes that we expect are
+small: a few gates and a flop or two in the command, sequencer or result logic
+(the first candidate is the map readout after a core reset, DR-23), and the
+same anywhere else in the block. The spares stand in clusters of 25 cells on a
+fixed grid.
+
+Mix
+~~~
+
+Every cluster holds the same cells. All are LVT, the block's first Vt, and none
+is a cell that the kit update bans, so the kit-update ECO leaves each spare as
+it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - why
+   * - scan flop
+     - ``SDFHx2_ASAP7_75t_L``
+     - 2
+     - the block's own scan flop, so that a used one joins a chain like any
+       other; x2 because the kit update bans the LVT x1
+   * - inverter
+     - ``INVx1``, ``INVx3``
+     - 2, 1
+     - polarity, the flop's inverted output, and a stronger drive for a
+       longer net
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - fanout and hold delay
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any small function, and a flop's synchronous reset
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - enables and reset terms without an inverter
+   * - AND-OR
+     - ``AO21x1``, ``AO22x1``, ``OA21x2``
+     - 1 each
+     - most of the netlist is AND-OR logic; ``AO22`` with an inverter is a
+       2:1 select or a load enable
+   * - inverting AND-OR
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - the same with the output inverted
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compares, counters and sequence numbers
+   * - tie
+     - ``TIELOx1``, ``TIEHIx1``
+     - 2, 1
+     - hold the cluster's inputs, and give a fix its constants
+
+The scan flop has only an inverted output (QN), which is also its scan output.
+A flop that must reset to 0 therefore takes ``NAND2(d, rst_n)`` on its D, from
+the core's synchronized active-low reset, and QN is then ``d`` delayed, 0 in
+reset. One that resets to 1 takes ``AND2(~d, rst_n)``. The block's control flops
+are reset the same way, synchronously (see Clocks and resets). A load enable
+takes an ``AO22`` and two inverters. Two flops and twenty gates a cluster cover
+the expected fixes in one cluster, and a larger one takes a neighbouring
+cluster as well.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+There are 35 clusters, 875 cells in all (770 spares and 105 ties, 70 of them
+flops), about 1% of the 88,000 placed cells. A cluster's cells take 10.9 um of
+row (2.95 um²), which it fills in two rows of about 6.5 um with its flops in
+the top row. All 35 take 103.1 um², 0.25% of the core. The grid follows the
+floorplan, with these centres in the layout (core from x 2.16 to 509.76 um and
+y 2.16 to 83.16 um):
+
+- Each lane slice has three clusters in a column: two at a sixth and at half of
+  the core's height (y 15.66 and 42.66 um), in the middle of the logic between
+  the lane RAM's halo and the slice's inner edge, and one at five sixths of the
+  height (y 69.66 um) over the middle of the slice. The two beside the RAM
+  stand 15.0 um from its pin edge (11.5 um from their near side).
+- The centre column has a row of four at a sixth of the height (x 199.62,
+  237.18, 274.74 and 312.30 um), one under the descriptor RAM, and one at the
+  mouth of each edge channel of the north RAM row. Each inner channel has two
+  at its mouth, 5 um either side of its middle. The mouth clusters stand just
+  below the RAMs' 2 um halo (top row from y 38.61 to 38.88 um), where the RAMs'
+  bottom edges have no pins. Of the inner ones, ``mouth0e`` and ``mouth1w`` lie
+  in detection's region, and ``mouth0w`` and ``mouth1e`` 5 um outside it.
+
+No logic cell may be more than 50 um (Manhattan, centre to centre) from a
+spare flop. The worst place is the top of an inner channel, 44.3 um above the
+mouth's top row and at most 5 um across from a cluster, 49.3 um. No cluster
+stands in a channel between RAMs, within a RAM's halo or at a RAM's pin edge,
+because those rows carry the RAM pins' buffers and their routing.
+
+Once a fix has used both flops of a cluster, some cells lie farther from a
+free flop: 52 um beside lane 0's and lane 7's RAMs, and 56 um at the top of an
+inner channel. A fix of more than one flop should therefore take them from two
+clusters where it can, and the spare report gives the distance to the nearest
+free flop beside the grid's own.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a spare is on a tie net of its own cluster and every output is
+open. The flops' clock, scan enable, scan input and D are held low, so they
+never clock, stay off the clock tree and are on no scan chain. The ties share
+the inputs as follows, at most 20 each:
+
+- first ``TIELO``: the flops, inverters, buffers and ``NOR2`` cells (17)
+- second ``TIELO``: ``OR2``, ``XOR2``, ``XNOR2`` and the inverting AND-OR cells (20)
+- ``TIEHI``: ``NAND2``, ``AND2`` and the AND-OR cells (16)
+
+The kit gives the tie outputs no capacitance or fanout limit. A fix that needs a
+constant takes it from a tie that a used spare has freed, or from the first
+``TIELO`` or the ``TIEHI``.
+
+A spare is named ``spare_CLUSTER_KIND_N`` and a tie ``spare_CLUSTER_tie_NET``,
+on the net ``spare_CLUSTER_NET`` (``low0``, ``low1``, ``high``). The clusters
+are ``lane0a`` to ``lane7c``, ``centre0`` to ``centre3``, ``mouth_west``,
+``mouth0w``, ``mouth0e``, ``mouth1w``, ``mouth1e``, ``mouth_east`` and
+``descriptor``.
+
+Flow
+~~~~
+
+The spares are placed by a script at the start of the resize step, after global
+placement and the scan stitch, and before repair, detailed placement and the
+clock tree, so that all of these work around them. Each cluster fills the free
+sites (rows not held by taps or blockages) from its top row down, and its cells
+are FIXED. Gates and ties are ``dont_touch``. The flops are not, because the
+clock tree step is reported to stop on a ``dont_touch`` flop (ODB-0370) even
+when the flop is off the tree. Repair leaves them as they are, since they are
+on no timed path, and the spare report and ``make eco-check`` would see one that
+it had changed.
+
+Checks
+~~~~~~
+
+- ``make spare-report`` reads a level's final database and writes the spare
+  list (cluster, instance, cell, location, free or used). It fails on a free
+  spare whose input is not on one tie of its cluster or whose output is
+  connected, on an open input of a used spare, on a cluster whose cells are not
+  the mix above, and on a logic cell farther than 50 um from a spare flop. The
+  spares that a metal-only fix has used are named in ``SPARES_USED``.
+- The scan check lists the free spare flops as outside the chains, and fails on
+  any other flop outside a chain, used spares included. It reads each chain's
+  length and inversion from the netlist.
+- The reset check watches the ports and the gate check runs on the RTL, so the
+  spares, which drive nothing, do not change them.
+- Timing: the 70 free flops' clock pins are on a tie, so timing reports them as
+  unclocked. Their other inputs are constants and are no endpoints. Any other
+  unclocked register is still a fault.
+- Equivalence: the free spares drive nothing, and the final netlists are
+  proved equal to the RTL and to the synthesized netlist with no entry for them
+  (run SP2).
+- The kit-update ECO keeps every spare: ``make eco-check`` compares each
+  spare's cell, place and orientation with the frozen level and counts them.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix is a step of its own on the kit-update level's routed
+database, with its RTL change as a patch and its own sign-off configuration,
+and the base layers of ``acq_eco`` stay as they are. It disconnects the chosen
+spares' inputs from their tie net, connects them and their outputs to the fix's
+nets, and routes only the changed nets. A used flop's clock pin joins a leaf
+net of the same clock and clock gate as the register that the RTL patch adds,
+and its scan enable ``scan_en``. Its scan input and output go into a chain next
+to a flop of the same clock, so that no new change of clock arises inside the
+chain, and the 12 chains of 1,345 or 1,346 flops stay within 5%. The flop
+inverts like every other stage, and the scan check reads each chain's length
+and inversion from the fixed netlist. The used spares are then named in
+``SPARES_USED``, and the fix level's equivalence pairs each used flop with the
+patched RTL's register, and its polarity, by a map kept with the patch.
+
+A spare reached over a long wire is slow. At SS with the kit update's wire
+capacitance, an x1 gate driving 50 um of M2 or M3 and loading its driver with
+as much costs about 100 ps more than the same gate in place, about 1 ps a
+micron. A fix uses ``INVx3`` or ``BUFx4`` on legs over about 20 um, and must
+check its paths' slack before it is chosen. Paths with less slack than the
+detour, such as the tap accumulate loop (1.8 ps at placement), cannot take a
+spare gate.
+
+That step needs a check of its own that no cell but a used spare was added,
+removed, moved or resized and that only nets on used spares changed. It does
+not exist yet and belongs to the release that makes the first fix.
+
 Timing budget
 -------------
 
