@@ -85,7 +85,7 @@ foreach cluster [spare_clusters] {
     for {set index 0} {$index < $number} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_$index]
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
           $iterm connect [dict get $tie_nets $tie]
         }
       }

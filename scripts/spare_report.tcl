@@ -105,7 +105,7 @@ dict for {cluster items} $spares {
     set state [expr {$name in $used ? "used" : "free"}]
     lappend listed [list $cluster $name [[$inst getMaster] getName] $x $y $state]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} continue
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
