@@ -123,11 +123,21 @@ repair_timing -hold -hold_margin 20
 slacks "after repair"
 
 # LEGALIZATION
-# Only new and resized cells move, beside their place.
+# Repair shifts a neighbour aside where it widens a cell, and once took a clock buffer 0.054 um off the frozen
+# tree. Every cell that drives a clock net goes back to its frozen place, and only new, resized and shifted cells
+# are legalized, beside their place.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] && [info exists start($name)]} {
+      [$iterm getInst] setLocation {*}[lrange $start($name) 1 2]
+    }
+  }
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![info exists start($name)]} {
     dict set changed $name new
     continue
@@ -136,7 +146,7 @@ foreach inst [$block getInsts] {
   set master_now [$inst getMaster]
   if {[$master_then getWidth] != [$master_now getWidth]} {
     dict set changed $name resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [lrange $start($name) 1 2] eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
   }
 }
