@@ -191,7 +191,9 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
    * - every chain shifts, 12 chains within 5%
      - ``make scan-check``: traces the chains in the netlist, then shifts a
        pattern and a walking one through each in the four-state simulator
-     - a swapped and a cut chain
+     - a swapped and a cut chain, a flop taken out of a chain
+       (``SCAN_FAULT=bypass``), and a spare flop named as used but left off
+       the chains
    * - no control output unknown after reset
      - ``make reset-check``: each domain's reset from an unknown state, then
        1,613 samples of every control output
@@ -242,6 +244,17 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
    * - starting utilization 50%
      - ``make util-check``: the outline against the synthesized area
      - a target of 60% (``STARTING_UTILIZATION_PCT=60``)
-   * - the ECO level holds no banned cell and keeps the macros
+   * - the ECO level holds no banned cell and keeps the macros and the spare
+       cells
      - ``make eco-check``
-     - the frozen database, a planted banned cell and a moved macro
+     - the frozen database, a planted banned cell, a moved macro and a spare
+       made RVT (``ECO_FAULT=spare``)
+   * - spare cells tied, open and in the planned mix, and no logic cell more
+       than 50 um from a spare flop (see *Plan*, Spare cells)
+     - ``make spare-report``: reads the level's final database and writes the
+       spare list
+     - the first layout with spares, whose flops' clock pins were open, and
+       faults planted in memory (``SPARE_FAULT``): an open spare input
+       (``untied``), a free spare's output on a net (``connected``), a spare
+       removed (``mix``) and the flops of lane 0's clusters moved 300 um east
+       (``distance``)
