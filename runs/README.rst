@@ -323,6 +323,43 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,765
      - 13,276 / 13,433
      - `r2_release.rst`_
+   * - SP1
+     - ``614176f``
+     - 24
+     - both levels with spare cells, ``structure`` failed (open spare clock
+       pins)
+     - +11.9 (placement)
+     - 0
+     - 
+     - 0 (0 edges over the derated capacity)
+     - 0
+     - 75,765
+     - 
+     - `sp1_sp3_spares.rst`_
+   * - SP2
+     - ``9f61979``
+     - 24
+     - both levels, ``frozen`` failed at ``acq_eco`` (a clock buffer moved)
+     - +11.6 (placement)
+     - 0
+     - 
+     - 0 (1 edge over the derated capacity)
+     - 0
+     - 75,765
+     - 
+     - `sp1_sp3_spares.rst`_
+   * - SP3
+     - ``2ef0b49``
+     - 24
+     - both levels, every group but coverage and mutants, ``--record``
+     - +65.7 / +22.5
+     - 0
+     - +16.0 / +20.1
+     - 0 (1 edge over the derated capacity)
+     - 0
+     - 75,765
+     - 13,360 / 13,626
+     - `sp1_sp3_spares.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -348,3 +385,4 @@ free tracks is not overflow.
 .. _g2_floorplan.rst: g2_floorplan.rst
 .. _l4_closure.rst: l4_closure.rst
 .. _r2_release.rst: r2_release.rst
+.. _sp1_sp3_spares.rst: sp1_sp3_spares.rst
