@@ -372,9 +372,9 @@ a check and the rest in the documents.
      - Equivalence with no entry holds for free spares only. A used flop has a
        spare's name and may hold the inverse of the patched RTL's register
      - medium
-     - The free spares need no entry (run SP2). The fix level pairs each used
+     - The free spares need no entry (runs SP3 and R3). The fix level pairs each used
        flop with its RTL register and polarity by a map kept with the patch
-     - ``equiv`` and ``make equivalence`` in run SP2; the fix level
+     - ``equiv`` in runs SP3 and R3, ``make equivalence`` in SP2; the fix level
    * - DR-32
      - The 50 um grid had no timing basis. An x1 spare gate reached over
        50 um costs about 100 ps at SS with the update's wire capacitance, more
@@ -422,7 +422,7 @@ a check and the rest in the documents.
        the plan did not say
      - low
      - The plan states it, and that any other unclocked register is a fault
-     - ``constrained`` and ``structure`` in run SP2
+     - ``constrained`` and ``structure`` in runs SP3 and R3
    * - DR-38
      - The reason for leaving the spare flops without ``dont_touch`` (the tree
        builder) does not apply to a flop off the tree
@@ -430,7 +430,7 @@ a check and the rest in the documents.
      - The reason is restated: the clock tree step is reported to stop on one
        wherever it stands. Repair has no timed path through them, and the spare
        report and ``make eco-check`` see any change
-     - ``make spare-report`` (mix) and ``make eco-check`` in run SP2
+     - ``make spare-report`` (mix) and ``make eco-check`` in runs SP3 and R3
    * - DR-39
      - The requirements ask that every cell serve the function, and the plan
        gave no reason for 875 unused cells

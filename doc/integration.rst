@@ -75,9 +75,10 @@ block's M9 pins needs its own share on top.
 Views
 -----
 
-Release 1.1 hands over the views that ``make views`` builds from commit
-``6908dcc``, whose two levels signed off in run R2. Those of release 1.0 are
-built the same way from commit ``f5aa0e0`` (run R1). The target first builds the
+Release 1.2 hands over the views that ``make views`` builds from commit
+``447b6e7``, whose two levels signed off in run R3. Those of release 1.1 and
+release 1.0 are built the same way from commits ``6908dcc`` (run R2) and
+``f5aa0e0`` (run R1). The target first builds the
 final database of a level where needed (``make final`` for the frozen level
 ``acq``, ``make eco`` for the kit-update ECO ``acq_eco``), then writes that
 level's views into ``build/views/acq`` or ``build/views/acq_eco``. The ECO level
@@ -126,7 +127,7 @@ the make target of one of our own checks.
      - ``make views`` writes ``build/views/acq_eco/acq_top.lef`` from the ECO's
        final database, in the SS session.
      - nothing
-     - The ECO keeps the outline and pins, and in R2 the file is identical to
+     - The ECO keeps the outline and pins, and in R3 the file is identical to
        that of ``acq``.
    * - Liberty, SS
      - ``acq``
@@ -279,7 +280,7 @@ The 14 RAMs are fakeram macros of the kit, whose views are typical only
 (0.7 V, 25 C). The constraints derate the RAMs' delays by 10% either way at
 each corner, and the sign-off timing and the Liberty models rest on these
 views, so the timing of the RAM paths at SS and FF is an estimate. So is the
-RAMs' power, 41.9 of the 48.6 mW that the workload draws at TT in R2 (40 mW of
+RAMs' power, 41.9 of the 48.6 mW that the workload draws at TT in R3 (40 mW of
 it assumed by the sign-off command), and so is the static drop, which assumes
 3 mW for each 256x64 RAM and 1 mW for the 64x28. The fakeram views charge the
 clock pin at each clock edge whatever ``ce_in`` is, while the clock-pin energy

@@ -757,7 +757,7 @@ Checks
   unclocked register is still a fault.
 - Equivalence: the free spares drive nothing, and the final netlists are
   proved equal to the RTL and to the synthesized netlist with no entry for them
-  (run SP2).
+  (runs SP3 and R3).
 - The kit-update ECO keeps every spare: ``make eco-check`` compares each
   spare's cell, place and orientation with the frozen level and counts them.
 

@@ -360,6 +360,18 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,765
      - 13,360 / 13,626
      - `sp1_sp3_spares.rst`_
+   * - R3
+     - ``447b6e7``
+     - 24
+     - release 1.2: ``make signoff --release`` on a clean clone, both levels
+     - +65.7 / +22.5
+     - 0
+     - +16.0 / +20.1
+     - 0 (1 edge over the derated capacity)
+     - 0
+     - 75,765
+     - 13,360 / 13,626
+     - `r3_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -386,3 +398,4 @@ free tracks is not overflow.
 .. _l4_closure.rst: l4_closure.rst
 .. _r2_release.rst: r2_release.rst
 .. _sp1_sp3_spares.rst: sp1_sp3_spares.rst
+.. _r3_release.rst: r3_release.rst
