@@ -12,6 +12,9 @@ endef
 # The stock flow runs on the layout tool in place of openroad.
 LAYOUT_EXE := /usr/local/bin/laypnr
 
+# Layer range of the metal-only fix's nets, in the router's own command
+MECO_ROUTING_HOOK := tools/meco_routing.tcl
+
 # EQUIVALENCE
 EQCHECK_EXE := /usr/local/bin/eqcheck
 
