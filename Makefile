@@ -340,9 +340,10 @@ reset-check: $(VT_MODELS) $(if $(filter final,$(RESET_SOURCE)),check-netlist)
 # The testbench runs on the RTL in the four-state simulator with a checker bound into the top, which judges the
 # gated clock of every lane, generator, detection, the time search and each RAM's macro and output register against
 # the core's state and the RAM accesses at each edge. GATE_FAULT names one of the faults below, which is written
-# into a copy of one RTL file, and the check must fail. GATE_RTL takes any other copy of the RTL.
+# into a copy of one RTL file, and the check must fail. GATE_RTL takes any other copy of the RTL. Every run gets
+# +scan_phase, with which the cold start raises scan_en, once with the core idle and once in the passes.
 GATE_FAULT ?=
-GATE_TESTS ?= passes power_up
+GATE_TESTS ?= passes power_up cold_start
 
 # Test enable tied high at lane 5, generator 2 and the time search
 GATE_FILE_lane := rtl/acq_top.sv
@@ -378,6 +379,12 @@ GATE_PATCH_readout := s/ | (ro_busy_q & ~ro_finish) | cmd_readout;/;/
 GATE_FILE_idle-access := rtl/acq_lane.sv
 GATE_PATCH_idle-access := s/assign ram_ce = ram_read | ram_write | ro_en;/assign ram_ce = ram_read | ram_write | ro_en | ~en;/
 
+# Test enable tied low at lane 3, and left open at the descriptor RAM's output register
+GATE_FILE_scan-lane := rtl/acq_top.sv
+GATE_PATCH_scan-lane := /u_lane3 (/,/test_en/ s/(scan_en)/(1'b0)/
+GATE_FILE_scan-output := rtl/acq_ram_64x28.sv
+GATE_PATCH_scan-output := /u_output_gate (/,/test_en/ s/(test_en)/()/
+
 GATE_FAULT_FILE = $(GATE_FILE_$(GATE_FAULT))
 GATE_FAULT_COPY = $(CHECKS)/gate_fault/$(notdir $(GATE_FAULT_FILE))
 GATE_RTL ?= $(if $(GATE_FAULT),$(filter-out $(GATE_FAULT_FILE),$(RTL_FILES)) $(GATE_FAULT_COPY),$(RTL_FILES))
@@ -395,7 +402,7 @@ gate-check: $(VT_MODELS)
 	@status=0; \
 	for test in $(GATE_TESTS); do \
 	  log=$(CHECKS)/gate_$${test}$(if $(GATE_FAULT),_$(GATE_FAULT)).log; \
-	  $(SIMULATE) -f $(CHECKS)/gate.f --top acq_tb +test=$$test > $$log 2>&1 || status=1; \
+	  $(SIMULATE) -f $(CHECKS)/gate.f --top acq_tb +test=$$test +scan_phase > $$log 2>&1 || status=1; \
 	  grep -v -e 'has no time unit' -e '^gate ' $$log | tail -24; \
 	  grep -qx 'BENCH PASS' $$log && grep -qx 'GATE PASS' $$log || status=1; \
 	done; \

@@ -55,8 +55,8 @@
       "+test=commands",
       "+test=capture_start",
       "+test=ring_cut",
-      "+test=ring_timing",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+44"
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+44",
+      "+test=cold_start +verilator+rand+reset+2 +verilator+seed+1012"
     ]
   },
   "spec": "doc/interface.rst",

@@ -346,8 +346,9 @@ after ``core_rst_n`` rises, and refuses busy accesses until then.
        Cleared by the next capture command
    * - 6
      - ``command_rejected``
-     - sticky: a command arrived while the core was busy. Cleared by the next
-       accepted command
+     - sticky: a command arrived while the core was busy, or a map readout
+       arrived before any snapshot since the core reset (see `Commands`_).
+       Cleared by the next accepted command
    * - 7
      - ``fe_in_reset``
      - the front-end domain is in reset
@@ -373,10 +374,46 @@ rejected, and the capture goes on.
   packet of a snapshot that was started without a valid capture carries the
   invalid flag.
 - Map readout: the core streams the lane RAM sums of the last snapshot started,
-  one packet for each pass and lane. Bit 0 of the sequence number selects the
-  map, and a core reset clears the sequence number. A readout after a core
-  reset and before the next snapshot therefore streams map 0 with sequence
-  number 0 in its headers, whatever snapshot last wrote that map.
+  one packet for each pass and lane, with that snapshot's sequence number and
+  invalid flag in every header. Bit 0 of the sequence number selects the map.
+
+A readout is accepted only when a snapshot command has been accepted since the
+last core reset. Before that, the lane RAMs hold no map that the core can name,
+because the reset clears the sequence number but keeps the RAMs, and a scan
+test leaves them undefined. The core keeps a flag for this, which is set while
+a snapshot runs and cleared by the core reset, and which no register shows. It
+is set in the cycle after the snapshot command is accepted, when the core is
+busy and rejects a readout anyway, so a readout sees the same outcome as if
+the command had set it. A readout while the flag is clear is rejected like a command to
+a busy core. Nothing is streamed and ``STATUS.command_rejected`` is set. The
+ring access itself is done (status bit 0) and sets no ``ERROR`` bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - before the readout command
+     - outcome
+   * - nothing since the core reset (the readout is the first command)
+     - rejected
+   * - a capture, with no snapshot since the core reset
+     - rejected
+   * - a core reset during a snapshot
+     - rejected, until the next snapshot command
+   * - a core reset during a readout
+     - rejected, until the next snapshot command
+   * - a core reset, with the ``CONTROL`` write in the first ring access after
+       ``core_rst_n`` rises
+     - refused by the ring node while it still sees the core in reset (status
+       bit 1 and ``ERROR.refused``). Once the node sees the end of the reset,
+       the write is done and the core rejects the readout
+   * - a scan test, then the core reset that ends it
+     - rejected. The chains can leave the flag in either state, and the reset
+       clears it
+   * - a snapshot started without a valid capture
+     - accepted. The readout streams that snapshot's sums, with the invalid
+       flag in every header
+   * - a snapshot that has finished
+     - accepted, with the snapshot's sequence number
 
 Descriptor access
 ~~~~~~~~~~~~~~~~~
@@ -706,7 +743,8 @@ other two running.
    * - ``core_rst_n``
      - All processing, capture and streaming stop. ``res_tvalid`` is low from
        the assertion on, also while ``core_clk`` is stopped. The sequence
-       number, ``capture_valid`` and the sticky bits clear. The ring node
+       number, ``capture_valid`` and the sticky bits clear, and a map readout
+       is rejected until the next snapshot command. The ring node
        refuses busy accesses and aborts a pending descriptor access.
        RAM contents are kept.
    * - ``ring_rst_n``

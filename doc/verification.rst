@@ -76,9 +76,10 @@ Cases
 Runs
 ----
 
-The testbench has at most twelve runs, named by their plusargs, all under 40
-seconds together in Verilator (twelve now, 34.6 s of processor time in run M5,
-see *Runs*). Every run has a watchdog and ends with
+The testbench may have at most twelve runs, named by their plusargs, all under
+40 seconds together in Verilator. It has twelve: the early readout test runs
+after the core reset test in ``test=core_reset``, and the ring timing test after
+the ring cut test in ``test=ring_cut``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
 ``fe_clk`` so that the 20,460-sample capture takes little time.
 
@@ -129,10 +130,10 @@ see *Runs*). Every run has a watchdog and ends with
        taken and released before byte 3, 4 or 5 is, with the start of a
        ``PLAN`` write to this node in bytes 3 to 5 or 5 to 7: the tail leaves
        short with its own bytes, ``PLAN`` and ``ERROR`` stay 0, and the next two
-       frames pass whole. In every run an eight-byte
-       frame on ``ring_out`` must have entered ``ring_in`` whole two cycles
-       before
-   * - ``test=ring_timing``
+       frames pass whole. The run then goes on with ``test=ring_timing``. In
+       every run an eight-byte frame on ``ring_out`` must have entered
+       ``ring_in`` whole two cycles before
+   * - ``test=ring_timing``, in the run of ``test=ring_cut``
      - ``ring_rst_n`` asserted 5.5 ns after a rising ``ring_clk`` edge in the
        middle of a frame for another node and of a write to this node, released
        three cycles later: the cut write does nothing. In every run
@@ -142,6 +143,15 @@ see *Runs*). Every run has a watchdog and ends with
      - a snapshot command during a capture (rejected, the capture completes),
        bad command values, unknown registers, configuration writes while a
        command is pending, ``ID`` and ``ERROR`` clearing
+   * - early readout, in the run of ``test=core_reset``
+     - map readouts that must be rejected, with no beat on ``res_*`` and
+       ``STATUS.command_rejected`` read back set: as the first command after
+       the reset, after a capture alone, after a core reset in the middle of
+       a readout and in the middle of pass 0, and as the first access served
+       after a core reset, whose frame in the reset's last ring cycle the node
+       refuses. Between them ``small`` and its readout bit for bit, and a
+       snapshot without a valid capture, whose readout streams with the
+       invalid flag
    * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+44``
      - every register and latch starts from a random value with the resets
        released. The ring, front-end and core resets are then applied alone,
@@ -149,6 +159,13 @@ see *Runs*). Every run has a watchdog and ends with
        it. After each, the control outputs of the domains reset so far must
        not be unknown for 40 cycles, and no beat may appear before the first
        command. Then ``small`` bit for bit
+   * - ``test=cold_start``, with ``+verilator+rand+reset+2 +verilator+seed+1012``
+     - every register and latch starts from a random value, and all three
+       resets fall 0.1 ns later, before the first clock edge. Then ``small``
+       and its map readout bit for bit, with no beat before the first
+       command. With ``+scan_phase``, which only the gate check gives,
+       ``scan_en`` is high for 40 cycles with the core idle and for 40 more
+       in the first pass of a snapshot, which a core reset then ends
 
 The power-up run is fixed to seed 44. In the RTL it gives a realistic power-up
 state in which the time search's gate is closed (``run_q`` and ``done_q``
@@ -156,14 +173,29 @@ clear) while its candidate sweep (``issue_q``) is set. Only from such a state
 can a reset that fails to open the gate be seen at the ports, as a wrong time
 search packet. In run M4 the seed exposed the same fault in the netlist on
 which the sign-off command simulates its mutants. The RTL of release 1.1
-changed that netlist, and in run M5 the seed no longer exposes it there, so the
-fault survives the command's draw, and the gate check below catches it. Most
+changed that netlist, and in run M5 the seed no longer exposed it there, so the
+fault survived the command's draw, and only the gate check below caught it. In
+run M6 the seed exposes it in that netlist again. Most
 seeds clear the time search before the core reset, because its reset
 synchronizer powers up asserted in a cycle where the gate happens to be open,
 or the search starts by itself while the core runs before its reset.
 In the four-state simulator the run starts from unknown values and passes as
 well. There the unknown enables give unknown edges that clear the flops, so
 only the gate check below sees that fault in four states.
+
+The cold start looks for the same fault from a power-up with every reset
+asserted before the first edge, so that no unit runs before its reset. The
+fault shows when the search powers up with ``run_q``, ``done_q``, the entry
+write and the start all clear, and a control flop set, which about one seed
+in twenty gives. Seed 1012 gives it both in the RTL and in the netlist of the
+command's mutants of run M6, and the unchanged design passes with it on both,
+so the fault is caught by two runs with different starts.
+A seed is tied to the names and order of the registers, so any change of the
+RTL can move it, and it must then be looked for again (see *Runs*, M6). A
+reset synchronizer that releases one edge early (M5's survivor 15) changes no
+port in any run. Its lane is idle at that edge, and the one edge that its
+flops miss loads none that is used before the lane next starts, so only the
+gate check sees it.
 
 Coverage of the design review
 -----------------------------
@@ -208,8 +240,9 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
    * - the 46 clock gates of the lanes, generators, detection, time search
        and RAMs, each open exactly when its unit or RAM needs it (see
        *Interface specification*, Clock gates)
-     - ``make gate-check``: runs ``test=passes`` and ``test=power_up`` on the
-       RTL in the four-state simulator with a checker bound into ``acq_top``.
+     - ``make gate-check``: runs ``test=passes``, ``test=power_up`` and
+       ``test=cold_start`` with ``+scan_phase`` on the RTL in the four-state
+       simulator with a checker bound into ``acq_top``.
        At every ``core_clk`` edge each gated clock must rise exactly when its
        condition held in the cycle before, or the core was in reset or in
        scan. A RAM's macro needs ``ce`` at its pins, and its output register a
@@ -221,7 +254,9 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
        the edge after the first whose condition lay in reset. That is one edge
        later for an output register, whose condition reaches one cycle further
        back into the power-up state. A gate never seen open while needed, or
-       never seen closed while idle, fails the check too
+       never seen closed while idle, fails the check too, and so does, in a
+       run that raises ``scan_en``, a gate never opened by ``scan_en`` while
+       its own condition was false
      - faults written into a copy of one RTL file (``GATE_FAULT``):
 
        - the test enable tied high at lane 5, generator 2 and the time search
@@ -233,6 +268,8 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
          ``det_start`` (``detection-start``)
        - the lanes' gate closed during a map readout (``readout``)
        - every lane RAM selected while its lane is idle (``idle-access``)
+       - the test enable tied low at lane 3 (``scan-lane``), and left open at
+         the descriptor RAM's output register (``scan-output``)
 
        and copies of the RTL (``GATE_RTL``) with the mutant survivors of run
        M3: lane 1's test enable stuck at 1, lane 6's reset synchronizer

@@ -424,6 +424,10 @@ def map_packets(sums, taps, sequence, invalid):
     return beats
 
 
+def used_sums(sums, config):
+    return {key: row for key, row in sums.items() if (8 * key[0] + key[1]) // config.bins < config.nsat}
+
+
 def beat_lines(beats):
     return [f"{last << 64 | data:017x}" for data, last in beats] + [END_MARK]
 
@@ -475,9 +479,55 @@ def run_snapshot(samples, desc_words, config_values, taps, sequence=1, invalid=0
     for satellite, item in enumerate(detections):
         beats += satellite_packet(satellite, item, sequence, invalid)
     beats += search_packet(search, sequence, invalid)
-    used = {key: row for key, row in sums.items() if (8 * key[0] + key[1]) // config.bins < config.nsat}
-    map_beats = map_packets(used, taps, sequence, invalid)
+    map_beats = map_packets(used_sums(sums, config), taps, sequence, invalid)
     return Snapshot(config, slots, sums, detections, search, beats, map_beats)
+
+
+# COMMANDS
+
+COMMAND_CAPTURE = 1
+COMMAND_SNAPSHOT = 2
+COMMAND_READOUT = 4
+
+
+@dataclass
+class Core:
+    """Command state of the core. reset() stands for core_rst_n, which also ends a scan test."""
+    sequence: int = 0
+    invalid: int = 0
+    capture_valid: int = 0
+    map_armed: int = 0
+    rejected: int = 0
+
+    def reset(self):
+        self.sequence = 0
+        self.invalid = 0
+        self.capture_valid = 0
+        self.map_armed = 0
+        self.rejected = 0
+
+    def command(self, code, busy=False):
+        """True when the core takes the command. A readout before any snapshot since the
+        reset is rejected like a command to a busy core."""
+        self.rejected = int(busy or (code == COMMAND_READOUT and not self.map_armed))
+        if self.rejected:
+            return False
+        if code == COMMAND_CAPTURE:
+            self.capture_valid = 0
+        elif code == COMMAND_SNAPSHOT:
+            self.sequence = (self.sequence + 1) & 0xFFFF
+            self.invalid = int(not self.capture_valid)
+            self.map_armed = 1
+        return True
+
+    def capture_end(self, whole=True):
+        self.capture_valid = int(whole)
+
+    def readout(self, snapshot, taps):
+        """Beats of a readout command: the map of the last snapshot started, or none."""
+        if not self.command(COMMAND_READOUT):
+            return []
+        return map_packets(used_sums(snapshot.sums, snapshot.config), taps, self.sequence, self.invalid)
 
 
 # CASE FILES

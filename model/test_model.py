@@ -242,6 +242,74 @@ def test_absent_and_invalid_slots_are_not_detected(built):
             assert item.detected
 
 
+# COMMANDS
+
+def captured(core):
+    assert core.command(model.COMMAND_CAPTURE)
+    core.capture_end()
+
+
+def snapshot_cut_by_reset(core):
+    captured(core)
+    assert core.command(model.COMMAND_SNAPSHOT)
+    core.reset()
+
+
+def readout_cut_by_reset(core, snapshot):
+    captured(core)
+    assert core.command(model.COMMAND_SNAPSHOT)
+    assert core.readout(snapshot, 32)
+    core.reset()
+
+
+def scan_then_reset(core):
+    core.sequence, core.invalid, core.capture_valid, core.map_armed = 0x8001, 1, 1, 1
+    core.reset()
+
+
+@pytest.mark.parametrize("history", ["first command", "capture alone", "snapshot cut by reset",
+                                     "readout cut by reset", "scan then reset"])
+def test_readout_before_a_snapshot_is_rejected(built, history):
+    _, (_, _, _, snapshot) = built["small"]
+    core = model.Core()
+    if history == "capture alone":
+        captured(core)
+    elif history == "snapshot cut by reset":
+        snapshot_cut_by_reset(core)
+    elif history == "readout cut by reset":
+        readout_cut_by_reset(core, snapshot)
+    elif history == "scan then reset":
+        scan_then_reset(core)
+    valid = core.capture_valid
+    assert core.readout(snapshot, 32) == []
+    assert (core.rejected, core.sequence, core.capture_valid) == (1, 0, valid)
+    assert core.command(model.COMMAND_CAPTURE)
+    assert core.rejected == 0
+
+
+def test_snapshot_without_a_valid_capture_arms_the_readout(built):
+    _, (_, _, _, snapshot) = built["small"]
+    core = model.Core()
+    assert core.command(model.COMMAND_SNAPSHOT)
+    beats = core.readout(snapshot, 32)
+    assert core.rejected == 0
+    assert beats == model.map_packets(model.used_sums(snapshot.sums, snapshot.config), 32, 1, 1)
+    headers = [data for data, _ in beats[::1 + 32 // 4]]
+    assert len(headers) == 128
+    assert all(model.field(data, 16, 17) == 1 | 1 << 16 for data in headers)
+
+
+def test_readout_after_a_snapshot_streams_the_case_map(built):
+    _, (_, _, _, snapshot) = built["small"]
+    core = model.Core()
+    captured(core)
+    assert core.readout(snapshot, 32) == []
+    assert core.command(model.COMMAND_SNAPSHOT)
+    assert not core.command(model.COMMAND_READOUT, busy=True)
+    assert core.readout(snapshot, 32) == snapshot.map_beats
+    assert core.rejected == 0
+
+
 # CASE FILES
 
 @pytest.mark.parametrize("name", CASE_NAMES)

@@ -372,6 +372,32 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,765
      - 13,360 / 13,626
      - `r3_release.rst`_
+   * - D1
+     - working tree on ``786be0d`` (DR-23 fix)
+     - 24
+     - bench on release 1.2's RTL, the fix and four faults of it; design,
+       bench, coverage and mutants (design failed: 13 runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `dr23_readout.rst`_
+   * - M6
+     - working tree on ``786be0d`` (with D1's sequencer change)
+     - 24
+     - gate check with ``scan_en`` over 46 gates, ``test=cold_start``;
+       design, bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `m6_bench_gaps.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -399,3 +425,5 @@ free tracks is not overflow.
 .. _r2_release.rst: r2_release.rst
 .. _sp1_sp3_spares.rst: sp1_sp3_spares.rst
 .. _r3_release.rst: r3_release.rst
+.. _dr23_readout.rst: dr23_readout.rst
+.. _m6_bench_gaps.rst: m6_bench_gaps.rst

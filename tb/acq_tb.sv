@@ -38,11 +38,14 @@ module acq_tb;
   end
 
   // RESETS
-  // Asserted from time 0, except in the power-up run, which starts with every reset released.
+  // Asserted from time 0, except in the power-up run, which starts with every reset released. The cold
+  // start releases them at time 0 and asserts them 0.1 ns later, so that every reset synchronizer clears
+  // before the first clock edge, as at a power-on reset.
   bit   power_up = $test$plusargs("test=power_up");
-  logic core_rst_n = power_up;
-  logic fe_rst_n = power_up;
-  logic ring_rst_n = power_up;
+  bit   cold_start = $test$plusargs("test=cold_start");
+  logic core_rst_n = power_up | cold_start;
+  logic fe_rst_n = power_up | cold_start;
+  logic ring_rst_n = power_up | cold_start;
   bit   armed = 1'b0;
 
   // DESIGN
@@ -57,6 +60,7 @@ module acq_tb;
   logic [7:0]  ring_out_data;
   logic        ring_out_frame;
   logic [11:0] scan_out;
+  logic        scan_en = 1'b0;
 
   acq_top dut (
     .core_clk      (core_clk),
@@ -75,7 +79,7 @@ module acq_tb;
     .ring_in_frame (ring_in_frame),
     .ring_out_data (ring_out_data),
     .ring_out_frame(ring_out_frame),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .scan_in       (12'd0),
     .scan_out      (scan_out)
   );
@@ -295,10 +299,11 @@ module acq_tb;
              sink.other_mismatches);
   endtask
 
-  task automatic readout_run(string name, int sequence_number, int used_pairs);
+  task automatic readout_run(string name, int sequence_number, int used_pairs,
+                             bit force_invalid = 1'b0);
     int          beats;
     logic [31:0] status;
-    sink.load(case_file(name, "map.hex"), sequence_number, 1'b0, 1'b0, used_pairs, beats);
+    sink.load(case_file(name, "map.hex"), sequence_number, force_invalid, 1'b0, used_pairs, beats);
     if (beats != 128 * (1 + taps / 4))
       fail($sformatf("%s map.hex: %0d beats for %0d taps", name, beats, taps));
     ring.write_reg(REG_CONTROL, COMMAND_READOUT);
@@ -917,6 +922,103 @@ module acq_tb;
     clear_error();
   endtask
 
+  // TEST EARLY_READOUT
+  // The small case's descriptors, configuration and capture stay in place over every core
+  // reset below, so each snapshot after a reset gives the same results, flagged invalid.
+  task automatic check_rejected(string what, logic [31:0] expected, int taken);
+    logic [31:0] status;
+    ring.wait_status(32'h1 << COMMAND_REJECTED, 32'h1 << COMMAND_REJECTED, 20, what, status);
+    core_cycles(1000);
+    ring.read_status(status);
+    check_bits($sformatf("STATUS after the %s", what), status, 32'hFF,
+               expected | (32'h1 << COMMAND_REJECTED));
+    if (sink.beats != taken)
+      fail($sformatf("%s: %0d beats streamed", what, sink.beats - taken));
+    $display("[%0t] %s: STATUS %02h, %0d beats", $realtime, what, status[7:0], sink.beats - taken);
+  endtask
+
+  task automatic readout_rejected(string what, logic [31:0] expected);
+    int taken;
+    taken = sink.beats;
+    ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+    check_rejected(what, expected, taken);
+  endtask
+
+  task automatic core_reset_now();
+    core_rst_n = 1'b0;
+    ring_cycles(4);
+    sink.clear();
+    #0.4 core_rst_n = 1'b1;
+    ring_cycles(8);
+  endtask
+
+  task automatic test_early_readout();
+    logic [31:0] status;
+    logic [31:0] data;
+    int          beats;
+    int          taken;
+    start_bench();
+
+    // First command after the reset
+    readout_rejected("readout as the first command", 32'd0);
+
+    // Capture alone
+    prepare("small");
+    readout_rejected("readout after a capture", 32'h1 << CAPTURE_VALID);
+
+    // Snapshot, then the readout as before
+    snapshot_run("small", 1, 1'b0, 1'b0);
+    readout_run("small", 1, plan_pairs(plan));
+    ring.read_status(status);
+    check_bits("STATUS after the first readout", status, 32'hFF,
+               (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_DONE));
+
+    // Core reset in the middle of a readout
+    sink.load(case_file("small", "map.hex"), 1, 1'b0, 1'b0, plan_pairs(plan), beats);
+    taken = sink.beats;
+    ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+    wait (sink.beats >= taken + 100);
+    @(posedge core_clk);
+    #0.3;
+    core_reset_now();
+    readout_rejected("readout after a reset during a readout", 32'd0);
+
+    // The first readout frame is decided in the last ring cycle of a reset and refused
+    // by the node. The next one is the first access after the reset.
+    ring_cycles(2);
+    core_rst_n = 1'b0;
+    ring_cycles(6);
+    taken = sink.beats;
+    ring.plan_clear();
+    ring.plan_access(1'b1, REG_CONTROL, COMMAND_READOUT);
+    ring.plan_access(1'b1, REG_CONTROL, COMMAND_READOUT);
+    fork
+      ring.plan_run();
+      release_core_at(2, RING_PERIOD / 2.0 + 0.2);
+    join
+    ring.check_frame(0, ACCESS_REFUSED, "readout in the last ring cycle of the reset", data);
+    ring.check_frame(1, ACCESS_DONE, "readout right after the reset", data);
+    check_rejected("readout right after the reset", 32'd0, taken);
+    check_error(ERROR_REFUSED, "ERROR after the readout in the reset");
+    clear_error();
+
+    // Core reset in the middle of pass 0
+    snapshot_expect("small", 1, 1'b1, 1'b0);
+    ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+    core_cycles(5000);
+    ring.read_status(status);
+    check_bits("STATUS before the reset in the snapshot", status, 32'hFF, 32'h1 << SNAPSHOT_BUSY);
+    core_reset_now();
+    readout_rejected("readout after a reset during a snapshot", 32'd0);
+
+    // A snapshot without a valid capture arms the readout, and both stream with the
+    // invalid flag.
+    snapshot_run("small", 1, 1'b1, 1'b0);
+    readout_run("small", 1, plan_pairs(plan), 1'b1);
+    ring.read_status(status);
+    check_bits("STATUS after the invalid readout", status, 32'hFF, 32'h1 << SNAPSHOT_DONE);
+  endtask
+
   // TEST POWER_UP
   // The run starts from the power-up state of every register and latch, random in two states and
   // unknown in four, with the resets released. Each reset is then applied alone, the core's last,
@@ -970,6 +1072,45 @@ module acq_tb;
     snapshot_run("small", 1, 1'b0, 1'b0);
   endtask
 
+  // TEST COLD_START
+  // The run starts from a random power-up state. A control flop whose clock gate stays closed through
+  // the first core reset keeps its power-up value, and the first snapshot shows it. With +scan_phase,
+  // which the gate check gives, scan_en is raised with the core idle and again in the first pass of a
+  // snapshot. A core reset then ends that snapshot and the capture is taken again, because a scan
+  // shift leaves the flops and the RAMs undefined.
+  localparam int SCAN_CYCLES = 40;
+
+  bit scan_phase = $test$plusargs("scan_phase");
+
+  task automatic scan_window();
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    core_cycles(SCAN_CYCLES);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+  endtask
+
+  task automatic test_cold_start();
+    start_bench();
+    if (scan_phase) begin
+      scan_window();
+      prepare("small");
+      sink.ready_mode = READY_LOW;
+      ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+      core_cycles(3000);
+      scan_window();
+      core_rst_n = 1'b0;
+      ring_cycles(4);
+      sink.clear();
+      #0.4 core_rst_n = 1'b1;
+      ring_cycles(8);
+      sink.ready_mode = READY_HIGH;
+    end
+    prepare("small");
+    snapshot_run("small", 1, 1'b0, 1'b0);
+    readout_run("small", 1, plan_pairs(plan));
+  endtask
+
   // MAIN
   real watchdog_ns = 1.0e6;
 
@@ -987,7 +1128,7 @@ module acq_tb;
     $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
                             "ring_reset", "commands", "capture_start", "ring_cut",
-                            "ring_timing", "power_up"})) begin
+                            "ring_timing", "power_up", "cold_start"})) begin
       fail($sformatf("no test named '%s'", test_name));
       finish_bench();
     end
@@ -1037,6 +1178,7 @@ module acq_tb;
     #0.1;
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_early_readout();
       finish_bench();
     end
   end
@@ -1069,6 +1211,7 @@ module acq_tb;
     #0.1;
     if (test_name == "ring_cut") begin
       test_ring_cut();
+      test_ring_timing();
       finish_bench();
     end
   end
@@ -1085,6 +1228,14 @@ module acq_tb;
     #0.1;
     if (test_name == "power_up") begin
       test_power_up();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "cold_start") begin
+      test_cold_start();
       finish_bench();
     end
   end

@@ -226,7 +226,9 @@ module acq_gate_check (
   int closed_busy [GATES];
   int lost [GATES];
   int unknown [GATES];
+  int scan_opened [GATES];                     // open with scan_en alone
   int edges = 0;
+  int scan_edges = 0;
 
   initial begin
     for (int gate = 0; gate < GATES; gate++) begin
@@ -238,6 +240,7 @@ module acq_gate_check (
       closed_busy[gate] = 0;
       lost[gate] = 0;
       unknown[gate] = 0;
+      scan_opened[gate] = 0;
     end
   end
 
@@ -247,6 +250,8 @@ module acq_gate_check (
     logic needed;
     logic expected;
     edges++;
+    if (scan_before === 1'b1)
+      scan_edges++;
     for (int gate = 0; gate < GATES; gate++) begin
       rose = (rises[gate] != rises_seen[gate]);
       rose_x = rose_unknown[gate];
@@ -285,12 +290,15 @@ module acq_gate_check (
         if (!rose && !expected)
           closed[gate]++;
       end
+      if (scan_before && !(needed & allowed_before[gate]) && rose)
+        scan_opened[gate]++;
     end
   end
 
   // SUMMARY
-  // A gate never seen open while needed, or never seen closed while idle, fails as well. The table gives the
-  // fewest edges of any gate in each group.
+  // A gate never seen open while needed, or never seen closed while idle, fails as well. So does a gate that
+  // scan_en never opened while its unit was idle, in a run that raised scan_en. The table gives the fewest
+  // edges of any gate in each group.
   final begin
     int faults;
     int gate_faults;
@@ -298,6 +306,7 @@ module acq_gate_check (
     int group_gates [GROUPS];
     int group_opened [GROUPS];
     int group_closed [GROUPS];
+    int group_scan [GROUPS];
     int group_faults [GROUPS];
     faults = 0;
     for (group = 0; group < GROUPS; group++) begin
@@ -305,9 +314,9 @@ module acq_gate_check (
       group_faults[group] = 0;
     end
     for (int gate = 0; gate < GATES; gate++) begin
-      $display("gate %s: opened %8d  closed %8d  open while idle %6d  closed while needed %6d  lost %6d  unknown %6d",
-               gate_name(gate), opened[gate], closed[gate], open_idle[gate], closed_busy[gate], lost[gate],
-               unknown[gate]);
+      $display("gate %s: opened %8d  closed %8d  by scan %6d  open while idle %6d  closed while needed %6d  lost %6d  unknown %6d",
+               gate_name(gate), opened[gate], closed[gate], scan_opened[gate], open_idle[gate], closed_busy[gate],
+               lost[gate], unknown[gate]);
       gate_faults = open_idle[gate] + closed_busy[gate] + lost[gate] + unknown[gate];
       if (!armed[gate]) begin
         $display("GATE ERROR %s: never in reset, so never judged", gate_name(gate));
@@ -321,20 +330,27 @@ module acq_gate_check (
         $display("GATE ERROR %s: never seen closed", gate_name(gate));
         gate_faults++;
       end
+      if (scan_edges > 0 && scan_opened[gate] == 0) begin
+        $display("GATE ERROR %s: never seen opened by scan_en", gate_name(gate));
+        gate_faults++;
+      end
       faults += gate_faults;
       group = group_of(gate);
       if (group_gates[group] == 0 || opened[gate] < group_opened[group])
         group_opened[group] = opened[gate];
       if (group_gates[group] == 0 || closed[gate] < group_closed[group])
         group_closed[group] = closed[gate];
+      if (group_gates[group] == 0 || scan_opened[gate] < group_scan[group])
+        group_scan[group] = scan_opened[gate];
       group_gates[group]++;
       group_faults[group] += gate_faults;
     end
-    $display("%s count  fewest opened  fewest closed    faults", padded("gates"));
+    $display("%s count  fewest opened  fewest closed  fewest by scan    faults", padded("gates"));
     for (group = 0; group < GROUPS; group++)
-      $display("%s %5d %14d %14d %9d", padded(group_name(group)), group_gates[group], group_opened[group],
-               group_closed[group], group_faults[group]);
-    $display("%0d gates, %0d core_clk edges, %0d gate faults", GATES, edges, faults);
+      $display("%s %5d %14d %14d %15d %9d", padded(group_name(group)), group_gates[group], group_opened[group],
+               group_closed[group], group_scan[group], group_faults[group]);
+    $display("%0d gates, %0d core_clk edges, %0d with scan_en high, %0d gate faults", GATES, edges, scan_edges,
+             faults);
     if (faults == 0)
       $display("GATE PASS");
     else
