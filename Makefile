@@ -183,6 +183,71 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb scripts/gds_dates.py
 	python3 scripts/gds_dates.py $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# METAL-ONLY FIX
+# The fix level starts from release 1.2's kit-update level, rebuilt from that commit's files in a folder of its
+# own at eight threads, at which the flow repeats exactly. The build stops unless its final DEF and GDS are those
+# of the release record. The fix then takes spare cells of the base and routes only the nets that it touched.
+MECO_BASE_COMMIT := 447b6e7
+MECO_BASE := $(CURDIR)/build/meco-base
+MECO_BASE_RESULTS := $(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/eco
+MECO_VARIANT := meco
+MECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(MECO_VARIANT)
+MECO_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(MECO_VARIANT)
+MECO_SPARES := spare_mouth1e_sdfh_0 spare_mouth1e_oai21_0 spare_mouth1e_and2_0 spare_mouth1e_xor2_0 \
+  spare_mouth1e_nor2_0 spare_mouth1e_nand2_0 spare_mouth1e_nand2_1
+# The fix level's RTL is the base's with the patch in eco/, applied to a copy and synthesized for equivalence.
+MECO_PATCH := eco/map_readout.patch
+MECO_RTL := $(CURDIR)/build/meco-rtl
+MECO_SYNTH_DIR := $(BUILD)/meco-synth
+
+.PHONY: meco-base meco meco-report
+meco-base: $(MECO_BASE)/base.done
+
+$(MECO_BASE)/base.done: flow/meco_base.sha256
+	rm -rf $(MECO_BASE)
+	mkdir -p $(MECO_BASE)
+	git archive $(MECO_BASE_COMMIT) | tar -x -C $(MECO_BASE)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(MECO_BASE) final eco \
+	  CPUS=$(CPUS) THREADS=8 > $(MECO_BASE)/build.log 2>&1 || { tail -20 $(MECO_BASE)/build.log; exit 1; }
+	cd $(MECO_BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/meco_base.sha256
+	touch $@
+
+meco: $(MECO_RESULTS)/6_final.gds $(MECO_SYNTH_DIR)/$(DESIGN).v
+
+$(MECO_SYNTH_DIR)/$(DESIGN).v: RTL_FILES = $(addprefix $(MECO_RTL)/,$(notdir $(sort $(wildcard rtl/*.sv))))
+$(MECO_SYNTH_DIR)/$(DESIGN).v: $(MECO_BASE)/base.done $(MECO_PATCH) tools/synth.tcl
+	rm -rf $(MECO_RTL)
+	cp -r $(MECO_BASE)/rtl $(MECO_RTL)
+	patch -d $(MECO_RTL) -p2 < $(MECO_PATCH)
+	mkdir -p $(MECO_SYNTH_DIR)
+	$(call synthesize,$(MECO_SYNTH_DIR),$(TAPS))
+
+$(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE)/base.done $(KIT)/banned.txt flow/meco.tcl flow/layer_rc.tcl \
+  $(MECO_ROUTING_HOOK)
+	mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(REPORTS)
+	DATABASE=$(MECO_BASE_RESULTS)/6_final.odb SDC_FILE=$(MECO_BASE_RESULTS)/6_final.sdc KIT_DIR=$(KIT) \
+	  LAYER_RC_TCL=flow/layer_rc.tcl SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" \
+	  REPORT_FILE=$(REPORTS)/meco.txt DRC_REPORT=$(REPORTS)/meco_drc.rpt RESULT=$@ SPARES_USED="$(MECO_SPARES)" \
+	  ROUTING_HOOK=$(MECO_ROUTING_HOOK) \
+	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/meco.tcl > $(MECO_LOGS)/meco.log 2>&1 \
+	  || { tail -20 $(MECO_LOGS)/meco.log; exit 1; }
+	cp $(MECO_BASE_RESULTS)/6_final.sdc $(MECO_RESULTS)/6_1_fill.sdc
+	cat $(REPORTS)/meco.txt
+
+$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_1_fill.odb scripts/gds_dates.py
+	$(ORFS) FLOW_VARIANT=$(MECO_VARIANT) RCX_RULES=$(KIT)/rcx_patterns.rules SET_RC_TCL=$(KIT)/setRC.tcl \
+	  do-6_report do-gds
+	python3 scripts/gds_dates.py $@
+	cp $(MECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_final.sdc
+
+# The fix's own report: spares used, nets whose wires changed and the layers on which they changed, from the
+# base's final DEF and the fix's.
+meco-report:
+	@test -f $(MECO_RESULTS)/6_final.def || { echo "$(MECO_RESULTS)/6_final.def does not exist"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 scripts/meco_report.py $(MECO_BASE_RESULTS)/6_final.def $(MECO_RESULTS)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --used $(MECO_SPARES) --out $(CHECKS)/meco_report.txt
+
 # CHECKS
 # The flow's routing layers come from its own settings. FLOORPLAN_DEF names another DEF to check.
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
@@ -452,9 +517,9 @@ VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
 
 .PHONY: views
-views: $(VIEWS)/acq/views.done $(VIEWS)/acq_eco/views.done
+views: $(VIEWS)/acq/views.done $(VIEWS)/acq_eco/views.done $(VIEWS)/acq_meco/views.done
 
-# level_views: level, results folder, slow Liberty files
+# level_views: level, results folder, slow Liberty files, spares used
 define level_views
 $(VIEWS)/$(1)/views.done: $(2)/6_final.gds flow/views.tcl scripts/pin_order.py scripts/spare_report.tcl
 	rm -rf $(VIEWS)/$(1)
@@ -470,34 +535,47 @@ $(VIEWS)/$(1)/views.done: $(2)/6_final.gds flow/views.tcl scripts/pin_order.py s
 	cp $(2)/6_final.sdc $(VIEWS)/$(1)/acq_top.sdc
 	python3 scripts/pin_order.py $(2)/6_final.def --edge north --out $(VIEWS)/$(1)/pin_order_north.txt
 	python3 scripts/pin_order.py $(2)/6_final.def --edge south --out $(VIEWS)/$(1)/pin_order_south.txt
-	DATABASE=$(2)/6_final.odb REPORT_FILE=$(VIEWS)/$(1)/spares.txt $(SPARE_REPORT) > $(VIEWS)/$(1)/spares.log 2>&1 \
+	DATABASE=$(2)/6_final.odb REPORT_FILE=$(VIEWS)/$(1)/spares.txt SPARES_USED="$(4)" $(PIN) $(LAYOUT_EXE) -exit \
+	  -no_init -threads $(THREADS) scripts/spare_report.tcl > $(VIEWS)/$(1)/spares.log 2>&1 \
 	  || { grep FAIL $(VIEWS)/$(1)/spares.log; exit 1; }
 	touch $$@
 endef
 
 $(eval $(call level_views,acq,$(RESULTS),$(SYNTH_LIBS) $(MACRO_LIBS)))
 $(eval $(call level_views,acq_eco,$(ECO_RESULTS),$(KIT_SLOW_LIBS)))
+$(eval $(call level_views,acq_meco,$(MECO_RESULTS),$(KIT_SLOW_LIBS),$(MECO_SPARES)))
 
 # ECO CHECK
 # The ECO level holds no banned cell of the updated kit, and its macros and spare cells stand as in the frozen
 # level. ECO_FAULT=banned, macro or spare plants a fault in memory, and the check must fail.
+# ECO_DB and ECO_START name another level and its start, such as the metal-only fix and its base.
+ECO_DB ?= $(ECO_RESULTS)/6_final.odb
+ECO_START ?= $(RESULTS)/6_final.def
+
 .PHONY: eco-check
 eco-check: $(KIT)/banned.txt
-	@test -f $(ECO_RESULTS)/6_final.odb || { echo "$(ECO_RESULTS)/6_final.odb does not exist"; exit 1; }
+	@test -f $(ECO_DB) || { echo "$(ECO_DB) does not exist"; exit 1; }
 	@mkdir -p $(CHECKS)
-	@BANNED_LIST=$(KIT)/banned.txt FROZEN_DEF=$(RESULTS)/6_final.def DATABASE=$(ECO_RESULTS)/6_final.odb \
+	@BANNED_LIST=$(KIT)/banned.txt FROZEN_DEF=$(ECO_START) DATABASE=$(ECO_DB) \
 	  ECO_FAULT=$(ECO_FAULT) $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/eco_check.tcl \
 	  > $(CHECKS)/eco.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/eco.log; exit $$status
 
 # SIGN-OFF
-# Both levels from a clean checkout, the frozen layout and the ECO on it, then the sign-off command with its
-# release bars and the project's own checks on each. Everything runs, and the target fails if anything failed.
+# The three levels from a clean checkout: the frozen layout, the kit-update ECO on it, and the metal-only fix on
+# release 1.2's kit-update level. Then the sign-off command with its release bars and the project's own checks on
+# each. Everything runs, and the target fails if anything failed.
+MECO_CHECKS := CHECK_DB=$(MECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/checks/meco SPARES_USED="$(MECO_SPARES)" \
+  UTIL_DB=$(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/base/3_place.odb \
+  SYNTH_NETLIST=$(MECO_BASE)/build/flow/synth/$(DESIGN).v ECO_DB=$(MECO_RESULTS)/6_final.odb ECO_START=$(MECO_BASE_RESULTS)/6_final.def
+
 .PHONY: signoff
-signoff: final eco views
+signoff: final eco meco views
 	@status=0; \
 	signoff run signoff/acq.toml -j $(THREADS) --release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/acq_eco.toml -j $(THREADS) --release || status=1; \
 	$(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CHECKS=$(CURDIR)/build/checks/eco || status=1; \
+	signoff run signoff/acq_meco.toml -j $(THREADS) --release || status=1; \
+	$(MAKE) --no-print-directory own-checks eco-check meco-report $(MECO_CHECKS) || status=1; \
 	exit $$status

@@ -278,10 +278,16 @@ and only a comment in the RTL changed.
        specification promised the map of the last snapshot started. This
        dates from release 1.0
      - medium
-     - The specification now states what such a readout streams. The RTL is
-       unchanged
-     - not covered: the testbench has no readout as the first command after
-       a core reset
+     - The core accepts a map readout only once a snapshot has started since
+       the last core reset (``map_armed_q``), and otherwise rejects it like a
+       command to a busy core. The specification gives the outcome after a
+       reset alone, in mid-snapshot and mid-readout, in the first access after
+       a reset, after a scan test, after a capture alone and after a snapshot
+       without a valid capture
+     - closed by bench ``test=core_reset``, whose second part checks every
+       case and fails on the RTL of release 1.2 and on four faults of the new
+       flop (run D1); model tests of each case; the same runs on the netlists
+       of every level (``gatesim``, run MF1)
    * - DR-24
      - A RAM's macro gate gates no flop, so opening it in reset and in scan
        shift serves neither the reset nor the chains. In shift every macro is
@@ -350,7 +356,9 @@ a check and the rest in the documents.
      - medium
      - The flop joins a leaf of the same clock and clock gate as the register
        that the RTL patch adds
-     - the fix level's sign-off (``clocks``, ``equiv``); none in this release
+     - closed by run MF1: the used flop is on ``clknet_leaf_45_core_clk``, the
+       free ``core_clk`` leaf of ``snap_busy_q``, and ``clocks`` and ``equiv``
+       pass at ``acq_meco``
    * - DR-29
      - The scan check excused every spare flop by name, so a used flop left
        off its chain would pass. A used flop also lengthens its chain and
@@ -366,15 +374,18 @@ a check and the rest in the documents.
      - medium
      - The used flop goes into a chain next to a flop of its own clock, so no
        new change of clock arises inside a chain
-     - the fix level's ``make scan-check`` and ``crossings``; none in this
-       release
+     - closed by run MF1: chain 6 takes the flop next to
+       ``u_pass_seq.thresh_k_q[4]`` of the same leaf, and ``make scan-check``
+       and ``crossings`` pass at ``acq_meco``
    * - DR-31
      - Equivalence with no entry holds for free spares only. A used flop has a
        spare's name and may hold the inverse of the patched RTL's register
      - medium
-     - The free spares need no entry (runs SP3 and R3). The fix level pairs each used
-       flop with its RTL register and polarity by a map kept with the patch
-     - ``equiv`` in runs SP3 and R3, ``make equivalence`` in SP2; the fix level
+     - The free spares need no entry (runs SP3 and R3). The fix level's
+       equivalence pairs the used flop with the RTL register by function, its
+       inverted polarity included, with no map (DR-41)
+     - closed: ``equiv`` in runs SP3 and R3, ``make equivalence`` in SP2, and
+       ``equiv`` and ``rtl`` at ``acq_meco`` in run MF1
    * - DR-32
      - The 50 um grid had no timing basis. An x1 spare gate reached over
        50 um costs about 100 ps at SS with the update's wire capacitance, more
@@ -401,7 +412,9 @@ a check and the rest in the documents.
      - The plan makes the fix a step of its own on the kit-update database,
        with its patch and sign-off configuration, and names the check that it
        needs (no cell but a used spare changed, only nets on used spares)
-     - open: the check belongs to the release that makes the first fix
+     - closed by run MF1: the fix level's ``[frozen]`` table keeps
+       ``base_layers`` and ``placement`` and names M5 to M9 and their vias as
+       unchanged, and the sign-off's ``frozen`` check passes
    * - DR-35
      - Only ``mouth0e`` and ``mouth1w`` lie in detection's region, whose sides
        fall on the middles of the inner channels
@@ -436,4 +449,119 @@ a check and the rest in the documents.
        gave no reason for 875 unused cells
      - low
      - The plan states that they are there for metal-only fixes
+     - none needed (text)
+
+Release 1.3 fixes DR-23 in the RTL and in metal only on release 1.2's
+kit-update level (*Plan*, Metal-only fix). That section and Spare cells went to
+one reviewer who had no part in them, with the requirements and eight cases: a
+readout as the first command after a core reset, a core reset in mid-snapshot
+and then a readout, a readout that meets a snapshot's end, a ``STATUS`` read
+through the ring synchronizer while the flags change, scan shift then reset
+then a readout, the used flop's chain position and shift timing at 100 MHz, the
+cluster whose free-flop distance grows once its flop is used, and hold from the
+new flop at FF with the kit update's wire capacitance. The reviewer traced every
+net of the patch to its driver in the base netlist, wrote out the next-state
+functions of ``map_armed_q``, ``rejected_q`` and the registers behind the
+readout decode and found them equal to the RTL's, reset included, and timed the
+patched database at SS and FF in both modes. No case showed a fault in the
+function. The faults below were in how the fix was recorded and checked, and in
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-40
+     - The Makefile named an AO21 as used, which the patch leaves on its ties,
+       and left out the NOR2 and both NAND2 that it uses, so the fix level's
+       spare report would fail and the record would list the wrong cells
+     - medium
+     - The list names the seven spares of the patch. The patch step stops
+       unless its spares are those of the list, and the spare report fails on
+       a spare named as used that is still on its ties with an open output
+     - ``make spare-report`` with the earlier list fails (run MF1)
+   * - DR-41
+     - The plan promised a map that pairs the used flop with the RTL register
+       and its polarity, and none existed, so nothing proved the patched
+       netlist
+     - medium
+     - Equivalence at ``acq_meco`` proves the patched netlist against the
+       synthesized base RTL with the fix's patch. It pairs the flop by
+       function, inverted, with no map, and the plan says so
+     - ``equiv`` and ``rtl`` at ``acq_meco``; the bench on its netlist
+       (``gatesim``), run MF1
+   * - DR-42
+     - With both flops of one cluster used, cells lie up to 71.5 um from a
+       free flop (``lane7c``), not the 52 and 56 um that the plan gave, and
+       the report, which counts used flops, would pass such a fix
+     - medium
+     - The plan gives the figures of each cluster and allows a cluster's
+       second flop only where every cell stays within 50 um of a free flop.
+       Once spares are used, the report fails on a cell farther than that from
+       a free flop. ``mouth1e``'s second flop must stay free (52.7 um)
+     - ``make spare-report`` with both of ``mouth1e``'s flops named as used
+       fails (run MF1)
+   * - DR-43
+     - The requirements keep an ECO's RTL change as a patch that make applies
+       to a copy, but the fix level took the edited RTL of the respin
+     - medium
+     - The fix's RTL change is ``eco/map_readout.patch``. Make applies it to a
+       copy of the base's RTL and synthesizes that copy as the fix level's
+       reference, and the respin's RTL is the same change made in ``rtl/``
+     - ``make meco``, ``equiv`` at ``acq_meco`` (run MF1)
+   * - DR-44
+     - The patch step called a command that only the installed router has, so
+       it would stop under another router, and such commands belong in the
+       tool folder
+     - low
+     - The layer range of the touched nets is set by a hook in the tool
+       folder, which the step sources
+     - ``make meco``; the ``frozen`` check of the upper layers
+   * - DR-45
+     - The step's report of the paths through the patch printed slacks 10^12
+       times too large and never failed
+     - low
+     - It prints picoseconds and stops on a negative slack
+     - ``make meco`` (``build/flow/reports/meco.txt``)
+   * - DR-46
+     - The specification set the flag when a snapshot command is accepted,
+       while the RTL sets it a cycle later, while the snapshot runs
+     - low
+     - The specification says that the flag is set while a snapshot runs, and
+       why no port can tell the difference
+     - none needed (text)
+   * - DR-47
+     - The plan put ``mouth1e`` 20 um below the core's reset synchronizer,
+       which is 30 um above it and 36 um from its buffer root
+     - low
+     - Corrected
+     - none needed (text)
+   * - DR-48
+     - A load enable with a QN-only flop needs ``~(en ? x : q)`` on D. An
+       ``AO22`` with two inverters does not give it (DR-33's fix)
+     - low
+     - ``AOI22(en, x, ~en, q)`` with one inverter
+     - none needed (text)
+   * - DR-49
+     - The patch step set the used flop ``dont_touch``, which the plan avoids
+       because the clock tree step stops on such a flop
+     - low
+     - Only the used gates are held
+     - ``make meco``
+   * - DR-50
+     - Chain 6 grows by one flop and stops inverting, so release 1.2's scan
+       patterns do not fit the fix level, and nothing said so
+     - low
+     - The plan and the integration notes say that the patterns must be
+       generated again for ``acq_meco``
+     - none needed (text)
+   * - DR-51
+     - The patch script began with a summary of what it does
+     - low
+     - Removed
      - none needed (text)

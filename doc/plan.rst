@@ -236,6 +236,14 @@ the snapshot sequence number.
 Pass sequencing
 ~~~~~~~~~~~~~~~
 
+The sequencer takes a command only while the core is idle, and otherwise sets
+``rejected_q`` (``STATUS.command_rejected``). The flop ``map_armed_q`` is set
+in every cycle of a snapshot (``snap_busy_q``) and cleared by the core reset. A
+map readout while it is clear (``readout_early``) is rejected in the same way,
+because the lane RAMs then hold no map of a snapshot since the reset. The flop
+is set one cycle after the snapshot is taken, while the core still rejects a
+readout as busy, so the ports cannot tell the difference.
+
 1. On a snapshot command the sequencer samples the configuration, increments the
    sequence number, and prefetches pass 0: the four words of every satellite of
    the pass into the generators' shadow registers (words 0 and 1) and the lane
@@ -664,7 +672,7 @@ A flop that must reset to 0 therefore takes ``NAND2(d, rst_n)`` on its D, from
 the core's synchronized active-low reset, and QN is then ``d`` delayed, 0 in
 reset. One that resets to 1 takes ``AND2(~d, rst_n)``. The block's control flops
 are reset the same way, synchronously (see Clocks and resets). A load enable
-takes an ``AO22`` and two inverters. Two flops and twenty gates a cluster cover
+takes an ``AOI22(en, x, ~en, q)``, with q from QN and one inverter for ``~en``. Two flops and twenty gates a cluster cover
 the expected fixes in one cluster, and a larger one takes a neighbouring
 cluster as well.
 
@@ -698,10 +706,13 @@ stands in a channel between RAMs, within a RAM's halo or at a RAM's pin edge,
 because those rows carry the RAM pins' buffers and their routing.
 
 Once a fix has used both flops of a cluster, some cells lie farther from a
-free flop: 52 um beside lane 0's and lane 7's RAMs, and 56 um at the top of an
-inner channel. A fix of more than one flop should therefore take them from two
-clusters where it can, and the spare report gives the distance to the nearest
-free flop beside the grid's own.
+free flop. With both flops of one cluster taken, the farthest cell lies 71.5 um
+from a free flop for ``lane7c``, 67.4 um for ``lane0c``, 58.3 um for
+``mouth0e``, 54.4 um for ``mouth1w`` and 52.7 um for ``mouth1e``. A fix may
+therefore take a cluster's second flop only where the spare report's distance
+to the nearest free flop stays within 50 um, and a fix of more than one flop
+takes them from two clusters. The report gives that distance beside the grid's
+own, which counts used flops too.
 
 Ties and names
 ~~~~~~~~~~~~~~
@@ -745,8 +756,10 @@ Checks
   list (cluster, instance, cell, location, free or used). It fails on a free
   spare whose input is not on one tie of its cluster or whose output is
   connected, on an open input of a used spare, on a cluster whose cells are not
-  the mix above, and on a logic cell farther than 50 um from a spare flop. The
-  spares that a metal-only fix has used are named in ``SPARES_USED``.
+  the mix above, and on a logic cell farther than 50 um from a spare flop or,
+  once a fix has used spares, from a free one. The spares that a metal-only
+  fix has used are named in ``SPARES_USED``, and a spare named there that is
+  still on its ties fails too.
 - The scan check lists the free spare flops as outside the chains, and fails on
   any other flop outside a chain, used spares included. It reads each chain's
   length and inversion from the netlist.
@@ -775,8 +788,9 @@ to a flop of the same clock, so that no new change of clock arises inside the
 chain, and the 12 chains of 1,345 or 1,346 flops stay within 5%. The flop
 inverts like every other stage, and the scan check reads each chain's length
 and inversion from the fixed netlist. The used spares are then named in
-``SPARES_USED``, and the fix level's equivalence pairs each used flop with the
-patched RTL's register, and its polarity, by a map kept with the patch.
+``SPARES_USED``. The fix level's equivalence pairs each used flop with the
+patched RTL's register by function, its inverted polarity included, with no
+map (run M1).
 
 A spare reached over a long wire is slow. At SS with the kit update's wire
 capacitance, an x1 gate driving 50 um of M2 or M3 and loading its driver with
@@ -786,9 +800,183 @@ check its paths' slack before it is chosen. Paths with less slack than the
 detour, such as the tap accumulate loop (1.8 ps at placement), cannot take a
 spare gate.
 
-That step needs a check of its own that no cell but a used spare was added,
-removed, moved or resized and that only nets on used spares changed. It does
-not exist yet and belongs to the release that makes the first fix.
+The sign-off configuration of the fix level keeps ``base_layers`` in its
+``[frozen]`` table, which holds every cell, fill included, to its place in the
+base, and names the layers whose shapes must not change. That is the check that
+a fix changed metal only.
+
+Metal-only fix
+--------------
+
+Release 1.3 fixes the map readout after a core reset (DR-23) twice: in the RTL,
+from which ``acq`` and ``acq_eco`` are built again as the next full-mask
+revision, and in metal only on the routed ``acq_eco`` of release 1.2, which is
+the base that a product would have taped out. That second level is
+``acq_meco``. Its flow rebuilds the base from the files of release 1.2's commit
+in ``build/meco-base`` and stops unless the base's final DEF and GDS have the
+checksums of that release's record. A scripted step (``flow/meco.tcl``) then
+changes the routed base database, and the stock flow's last steps write the
+fix level's final database, DEF, GDS and views.
+
+RTL change
+~~~~~~~~~~
+
+The pass sequencer gets one register, ``map_armed_q``, cleared by the core
+reset and set in every cycle in which ``snap_busy_q`` is high. A map readout is
+decoded only while it is set. A readout to an idle core while it is clear is
+refused, and ``rejected_q`` is set as for a busy core. The register follows
+``snap_busy_q`` rather than the snapshot decode because ``snap_busy_q`` has a
+net with no wire above M4 next to a spare cluster, while the decode's net runs
+up to M7. A readout in the cycle between is refused as busy in both forms.
+
+Patch
+~~~~~
+
+The base netlist decodes a readout in one ``AND4`` (``u_pass_seq._2110_``) of
+valid-and-idle and the three code bits, whose output ``u_pass_seq._0721_``
+runs 50 um, on M5 to M7, to its five loads. The patch gates its ``code[2]``
+input instead of its output, so that net keeps its wires. The rejected flag's
+next state is an ``AO33`` (``u_pass_seq._2850_``) whose ``A2`` input is the
+busy term, which becomes busy or early readout. All spares come from cluster
+``mouth1e`` (centre 288.7, 38.5 um), 20 um below the command decode and
+36 um from the root of the core reset's buffer tree, which is the nearest cluster
+to both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output, to
+     - function
+   * - ``sdfh_0`` (``SDFHx2``)
+     - D ``map_armed_next_n``, CLK ``clknet_leaf_45_core_clk``, SE ``net762``,
+       SI ``net11554``
+     - QN ``map_armed``
+     - ``map_armed_q``, stored inverted, so QN is the flag
+   * - ``oai21_0``
+     - ``map_armed``, ``_2796_`` (``snap_busy_q``), ``net5840`` (core reset,
+       active low)
+     - ``map_armed_next_n``, to the flop's D
+     - NAND2(d, rst_n) of Spare cells, with d = armed or snapshot running
+   * - ``and2_0``
+     - ``_3033_`` (``code[2]``), ``map_armed``
+     - ``readout_code2_armed``, to ``_2110_`` pin C
+     - gates the decode
+   * - ``xor2_0``
+     - ``_3033_``, ``readout_code2_armed``
+     - ``readout_code2_early``
+     - ``code[2]`` and not armed
+   * - ``nor2_0``
+     - ``_3123_`` (``code[0]``), ``_2969_`` (``code[1]``)
+     - ``readout_code_low``
+     - both low code bits clear
+   * - ``nand2_0``
+     - ``readout_code_low``, ``readout_code2_early``
+     - ``readout_early_n``
+     - not an early readout code
+   * - ``nand2_1``
+     - ``u_pass_seq._0157_`` (valid and idle), ``readout_early_n``
+     - ``reject_busy_or_early``, to ``_2850_`` pin A2
+     - busy or early readout, under the ``AO33``'s own valid term
+
+The patch cuts two connections of the base: ``_3033_`` from ``_2110_`` pin C,
+and ``u_pass_seq._0156_`` (busy) from ``_2850_`` pin A2, which it leaves on its
+other load. The spare gates need six of the cluster's 20 and no inverter, and
+the cluster keeps its second flop. The freed tie outputs drop from 17, 20 and
+16 loads to 11, 15 and 10.
+
+- Clock: ``clknet_leaf_45_core_clk``, a leaf of the free ``core_clk`` tree that
+  also clocks ``snap_busy_q`` and other pass sequencer control registers, with
+  the same uncertainty and no clock gate, as for the RTL register.
+- Reset: the core's synchronized reset from the root of its buffer tree
+  (``net5840``), the only net of that tree near the cluster with no wire above
+  M4, 36 um away.
+- Scan: the flop goes into chain 6 just ahead of ``u_pass_seq.thresh_k_q[4]``,
+  a register of the same leaf and scan enable. Its scan input comes from
+  ``u_detect.read_back_q`` on detection's gate of ``core_clk``, so the chain
+  gains no change of clock. Chain 6 grows from 1,345 to 1,346 flops and turns
+  from inverting to not inverting. The 12 chains then hold 1,345 or 1,346
+  flops. The test patterns of release 1.2 do not fit the fix level and must be
+  generated again for it.
+- Distance: after the fix the farthest logic cell lies 48.5 um from a spare flop
+  and 48.6 um from a free one, since ``mouth1e`` keeps its second flop. That
+  flop must stay free, since taking it would leave a cell 52.7 um from a free
+  flop.
+
+Layers
+~~~~~~
+
+Every net that the patch touches lies on M4 or below in the base: the code bits,
+valid-and-idle, busy, ``snap_busy_q``, the reset root, the clock leaf, the scan
+enable, the chain net and the ties. The step routes them again on M2 to M4, through a
+hook of the router that gives these nets that range, since the router
+otherwise takes M5 to M7 for these 30 um legs. M5 to M9 and their vias
+therefore keep every shape, and the sign-off's ``frozen`` check holds them to
+the base. The fix therefore
+changes the masks of M1 to M4 and V1 to V3, seven of the 17 metal and via
+masks: M1 and V1 for the pins of the spares and of the cells whose pins change,
+M2 and M3 for the legs, and M4 because the clock leaf, the scan enable and
+``snap_busy_q`` already use it. Three neighbouring nets were moved by the
+router on M1 to M4 to make room. Going below M4 would need a clock leaf, scan
+enable and snapshot net near a cluster without M4, which the base does not
+have.
+
+Timing
+~~~~~~
+
+The patch puts about 55 um of wire on the paths through it, down to the
+cluster and back, about 55 ps at 1 ps per micron. The paths start at the ring
+node's command registers and the pass sequencer's state, and end at pass
+sequencer registers, with hundreds of picoseconds to spare, so none of them
+comes near the block's worst path. The step times every net that the patch
+made or extended, with the updated kit at SS for setup and FF for hold, and
+stops on a negative slack. The worst through each leg (``make meco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - routed wire
+     - setup
+     - hold
+   * - ``code[2]`` to the cluster and back to the decode (``_3033_``,
+       ``readout_code2_armed``)
+     - 28.6 + 28.7 um
+     - +488.5 ps
+     - +63.8 ps
+   * - valid-and-idle to the cluster and back to the ``AO33``
+       (``_0157_``, ``reject_busy_or_early``)
+     - 30.1 + 27.7 um
+     - +205.3 ps
+     - +76.5 ps
+   * - ``code[0]``, ``code[1]`` to the cluster (``_3123_``, ``_2969_``)
+     - 31.8, 28.9 um
+     - +375.0 ps
+     - +66.2 ps
+   * - ``snap_busy_q`` to the flag's D (``_2796_``)
+     - 25.9 um
+     - +205.3 ps
+     - +70.7 ps
+   * - core reset to the flag's D (``net5840``)
+     - 38.9 um
+     - +656.9 ps
+     - +52.5 ps
+   * - flag to the decode, the flag's D and the chain (``map_armed``)
+     - 7.4 um
+     - +534.7 ps
+     - +22.7 ps
+   * - chain into the flag (``net11554``)
+     - 2.0 um
+     - +775.0 ps
+     - +33.1 ps
+
+The setup figures of the two busy terms (+205.3 ps) are those of the paths
+through ``snap_busy_q`` and the OR of the busy flags, which the patch does not
+lengthen. Hold is lowest on the flag's own scan path to ``thresh_k_q[4]``
+(+22.7 ps at FF), between two flops on the same clock leaf, and no hold buffer
+was needed. The block's worst setup and hold slack stay at the base's figures,
+since no path of the base runs through the patch.
 
 Timing budget
 -------------

@@ -104,6 +104,7 @@ dict for {cluster items} $spares {
     incr spare_count
     set state [expr {$name in $used ? "used" : "free"}]
     lappend listed [list $cluster $name [[$inst getMaster] getName] $x $y $state]
+    set joined 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
       set pin [[$iterm getMTerm] getName]
@@ -113,7 +114,12 @@ dict for {cluster items} $spares {
           fail "$name/$pin is open"
           continue
         }
-        if {$state eq "used"} continue
+        if {$state eq "used"} {
+          if {![string match spare_${cluster}_* [$net getName]]} {
+            incr joined
+          }
+          continue
+        }
         set drivers {}
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} {
@@ -123,9 +129,15 @@ dict for {cluster items} $spares {
         if {[llength $drivers] != 1 || ![string match spare_${cluster}_tie_* $drivers]} {
           fail "$name/$pin is on [$net getName], driven by {$drivers} and not by one tie of cluster $cluster"
         }
-      } elseif {$state eq "free" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        fail "$name/$pin drives [$net getName], but the spare is listed as free"
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        if {$state eq "free"} {
+          fail "$name/$pin drives [$net getName], but the spare is listed as free"
+        }
+        incr joined
       }
+    }
+    if {$state eq "used" && !$joined} {
+      fail "$name is listed as used, but its inputs are on its ties and its output drives nothing"
     }
     if {[[$inst getMaster] isSequential]} {
       lappend spare_flops [list $x $y]
@@ -142,8 +154,8 @@ foreach name $used {
 }
 
 # DISTANCE
-# Every logic cell lies within the planned distance of a spare flop, used or free, centre to centre. The distance
-# to the nearest free one is reported beside it, since a fix that takes a cluster's flops leaves a gap.
+# Every logic cell lies within the planned distance of a spare flop, used or free, centre to centre, and after a
+# fix also within that distance of a free one, so that a fix takes a cluster's second flop only where that holds.
 proc nearest {x y flops} {
   set best ""
   foreach flop $flops {
@@ -176,7 +188,12 @@ if {![llength $spare_flops]} {
       fail [format "%s at %.1f %.1f um is %.1f um from the nearest spare flop" [$inst getName] $x $y $distance]
     }
     if {[llength $used] && [llength $free_flops]} {
-      set worst_free [expr {max($worst_free, [nearest $x $y $free_flops])}]
+      set free_distance [nearest $x $y $free_flops]
+      set worst_free [expr {max($worst_free, $free_distance)}]
+      if {$free_distance > $::spare_distance} {
+        fail [format "%s at %.1f %.1f um is %.1f um from the nearest free spare flop" [$inst getName] $x $y \
+          $free_distance]
+      }
     } else {
       set worst_free $worst
     }
