@@ -568,18 +568,20 @@ MECO_CHECKS := CHECK_DB=$(MECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/check
   UTIL_DB=$(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/base/3_place.odb \
   SYNTH_NETLIST=$(MECO_BASE)/build/flow/synth/$(DESIGN).v ECO_DB=$(MECO_RESULTS)/6_final.odb ECO_START=$(MECO_BASE_RESULTS)/6_final.def
 
-# The three sign-off runs go side by side, each with SIGNOFF_JOBS jobs, and each prints its report when it ends.
-SIGNOFF_JOBS ?= 5
+# The frozen and the kit-update levels are signed off side by side, each with SIGNOFF_JOBS jobs, then the fix
+# level alone: three runs at once ran out of the machine's 47 GB. Each report is printed when its run ends.
+SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff
 signoff: final eco meco views
 	@status=0; pids=""; \
-	for level in acq acq_eco acq_meco; do \
+	for level in acq acq_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release > build/signoff_$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	cat build/signoff_acq.log build/signoff_acq_eco.log build/signoff_acq_meco.log; \
+	cat build/signoff_acq.log build/signoff_acq_eco.log; \
+	signoff run signoff/acq_meco.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CHECKS=$(CURDIR)/build/checks/eco || status=1; \
