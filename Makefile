@@ -191,6 +191,8 @@ MECO_BASE_COMMIT := 447b6e7
 MECO_BASE := $(CURDIR)/build/meco-base
 MECO_BASE_RESULTS := $(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/eco
 MECO_VARIANT := meco
+# The base is built on cores of its own, so that make signoff can build the frozen layout beside it.
+MECO_BASE_CPUS ?= 8-14
 MECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(MECO_VARIANT)
 MECO_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(MECO_VARIANT)
 MECO_SPARES := spare_mouth1e_sdfh_0 spare_mouth1e_oai21_0 spare_mouth1e_and2_0 spare_mouth1e_xor2_0 \
@@ -208,7 +210,7 @@ $(MECO_BASE)/base.done: flow/meco_base.sha256
 	mkdir -p $(MECO_BASE)
 	git archive $(MECO_BASE_COMMIT) | tar -x -C $(MECO_BASE)
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(MECO_BASE) final eco \
-	  CPUS=$(CPUS) THREADS=8 > $(MECO_BASE)/build.log 2>&1 || { tail -20 $(MECO_BASE)/build.log; exit 1; }
+	  CPUS=$(MECO_BASE_CPUS) THREADS=8 > $(MECO_BASE)/build.log 2>&1 || { tail -20 $(MECO_BASE)/build.log; exit 1; }
 	cd $(MECO_BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/meco_base.sha256
 	touch $@
 
@@ -568,12 +570,21 @@ MECO_CHECKS := CHECK_DB=$(MECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/check
   UTIL_DB=$(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/base/3_place.odb \
   SYNTH_NETLIST=$(MECO_BASE)/build/flow/synth/$(DESIGN).v ECO_DB=$(MECO_RESULTS)/6_final.odb ECO_START=$(MECO_BASE_RESULTS)/6_final.def
 
-# The frozen and the kit-update levels are signed off side by side, each with SIGNOFF_JOBS jobs, then the fix
-# level alone: three runs at once ran out of the machine's 47 GB. Each report is printed when its run ends.
+# The frozen layout and its ECO are built while the fix level's base is rebuilt on other cores. The frozen and
+# the kit-update levels are then signed off side by side, each with SIGNOFF_JOBS jobs, and the fix level next,
+# while the first two levels' own checks run: three sign-off runs at once ran out of the machine's 47 GB. Each
+# report is printed when its run ends.
 SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff
-signoff: final eco meco views
+signoff:
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory meco-base > build/meco_base.log 2>&1 & \
+	base=$$!; \
+	$(MAKE) --no-print-directory eco || { kill $$base; exit 1; }; \
+	wait $$base || { cat build/meco_base.log; exit 1; }; \
+	cat build/meco_base.log
+	$(MAKE) --no-print-directory meco views
 	@status=0; pids=""; \
 	for level in acq acq_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release > build/signoff_$$level.log 2>&1 & \
@@ -581,9 +592,12 @@ signoff: final eco meco views
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat build/signoff_acq.log build/signoff_acq_eco.log; \
+	{ $(MAKE) --no-print-directory own-checks; first=$$?; \
+	  $(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	    CHECKS=$(CURDIR)/build/checks/eco && test $$first -eq 0; } > build/own_checks.log 2>&1 & \
+	checks=$$!; \
 	signoff run signoff/acq_meco.toml -j $(SIGNOFF_JOBS) --release || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
-	  CHECKS=$(CURDIR)/build/checks/eco || status=1; \
+	wait $$checks || status=1; \
+	cat build/own_checks.log; \
 	$(MAKE) --no-print-directory own-checks eco-check meco-report $(MECO_CHECKS) || status=1; \
 	exit $$status

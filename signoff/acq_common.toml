@@ -1,3 +1,7 @@
+# TIME-OUTS
+# The workload's gate-level run takes about 17 of its 20 minutes on the final netlist, and timed out under load.
+patience = 2
+
 # MODES
 [[mode]]
 name = "func"
