@@ -409,6 +409,11 @@ the load-enable muxes of the RAM output registers away, so the design now has
 the start. The outline stays as frozen for release 1.0, and one row less would
 also hold the netlist at 50%.
 
+For release 1.3 the freeze was lifted for the fix of DR-23 alone, which adds
+``map_armed_q`` and its gates to the pass sequencer (*Metal-only fix*). The
+same change, kept as a patch against release 1.2, is the fix level's RTL. The
+freeze is renewed with release run R4 at the release commit.
+
 Cells and area
 --------------
 

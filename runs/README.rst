@@ -398,6 +398,20 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 
      - 
      - `m6_bench_gaps.rst`_
+   * - MF1
+     - ``1c49a34``, recorded in the commit after it
+     - 24
+     - the fixed RTL at ``acq`` and ``acq_eco``, and the metal-only fix
+       ``acq_meco`` on release 1.2's rebuilt ``acq_eco``; sign-off of all
+       three with ``--record`` (``acq_meco``'s ``gatesim`` timed out)
+     - +61.6 / +23.3 / +22.5
+     - 0
+     - +15.3 / +20.2 / +20.1
+     - 
+     - 0
+     - 75,516
+     - 13,376 / 13,791 / 13,626
+     - `mf1_metal_fix.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -427,3 +441,4 @@ free tracks is not overflow.
 .. _r3_release.rst: r3_release.rst
 .. _dr23_readout.rst: dr23_readout.rst
 .. _m6_bench_gaps.rst: m6_bench_gaps.rst
+.. _mf1_metal_fix.rst: mf1_metal_fix.rst
