@@ -225,7 +225,7 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
        pattern and a walking one through each in the four-state simulator
      - a swapped and a cut chain, a flop taken out of a chain
        (``SCAN_FAULT=bypass``), and a spare flop named as used but left off
-       the chains
+       the chains (release 1.2's base with the fix's spares named, run MF1)
    * - no control output unknown after reset
      - ``make reset-check``: each domain's reset from an unknown state, then
        1,613 samples of every control output
@@ -294,4 +294,17 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
        faults planted in memory (``SPARE_FAULT``): an open spare input
        (``untied``), a free spare's output on a net (``connected``), a spare
        removed (``mix``) and the flops of lane 0's clusters moved 300 um east
-       (``distance``)
+       (``distance``); at the fix level, a list of used spares that names a
+       spare still on its ties and leaves used ones out, and a list that takes
+       ``mouth1e``'s second flop, which leaves cells 52.7 um from a free flop
+       (run MF1)
+   * - the fix level uses only its listed spares, keeps its paths' slack and
+       routes only on M1 to M4
+     - ``make meco``: stops unless the spares that the patch takes are those
+       of ``MECO_SPARES``, and on a negative slack through the patch;
+       ``make meco-report``: the spares used, nets rerouted and layers
+       changed, from the base's DEF and the fix's
+     - the Makefile's first list, which named an AO21 and left out three
+       gates, and the base's constraints with a 700 ps ``core_clk``, on which
+       three paths through the patch fail (run MF1). The layer rule rests on
+       the sign-off's ``frozen`` check

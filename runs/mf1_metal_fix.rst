@@ -96,6 +96,13 @@ Checks of the fix level
 
 - ``make eco-check`` against the base: 0 banned instances, 14 macros and 875
   spare cells in place.
+- The patch step stops on a list of spares that is not its own, and on a
+  negative slack through the patch. Run on the base at 2 threads with the
+  Makefile's first list, and with the base's constraints at a 700 ps
+  ``core_clk``, it stopped with::
+
+     Error: meco.tcl, 179 the spares used are not those that the Makefile names: ...
+     Error: meco.tcl, 245 3 paths through the patch fail
 
 Sign-off
 --------
