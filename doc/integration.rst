@@ -75,11 +75,12 @@ block's M9 pins needs its own share on top.
 Views
 -----
 
-Release 1.3 hands over the views that ``make views`` builds from its release
-commit for three levels: the frozen level ``acq`` and the kit-update ECO
+Release 1.3 hands over the views that ``make views`` builds from commit
+``ed8edd7`` for three levels: the frozen level ``acq`` and the kit-update ECO
 ``acq_eco``, both built again from the fixed RTL as the next full-mask
-revision, and ``acq_meco``, the metal-only fix of the map readout (DR-23) on
-release 1.2's ``acq_eco``. Those of releases 1.2, 1.1 and 1.0 are built the
+revision and signed off in run R4, and ``acq_meco``, the metal-only fix of the map readout (DR-23) on
+release 1.2's ``acq_eco``, whose release sign-off in R4 is open (run MF1
+judged the same layout). Those of releases 1.2, 1.1 and 1.0 are built the
 same way from commits ``447b6e7`` (run R3), ``6908dcc`` (run R2) and
 ``f5aa0e0`` (run R1). The target first builds the final database of a level
 where needed (``make final``, ``make eco`` or ``make meco``), then writes that

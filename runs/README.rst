@@ -412,6 +412,19 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,516
      - 13,376 / 13,791 / 13,626
      - `mf1_metal_fix.rst`_
+   * - R4
+     - ``ed8edd7``
+     - 24
+     - release 1.3: ``make signoff --release`` on a clean clone, three levels;
+       ``acq`` and ``acq_eco`` passed, ``acq_meco`` still running
+     - +61.6 / +23.3
+     - 0
+     - +15.3 / +20.2
+     - 
+     - 0
+     - 75,516
+     - 13,376 / 13,791
+     - `r4_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -442,3 +455,4 @@ free tracks is not overflow.
 .. _dr23_readout.rst: dr23_readout.rst
 .. _m6_bench_gaps.rst: m6_bench_gaps.rst
 .. _mf1_metal_fix.rst: mf1_metal_fix.rst
+.. _r4_release.rst: r4_release.rst

@@ -160,5 +160,6 @@ Since D1
 The sign-off command allows twelve runs, so the early readout test now runs
 after the core reset test in the run ``test=core_reset``, and the ring timing
 test after the ring cut test in ``test=ring_cut`` (run M6). The design check
-then passes with twelve runs, and the netlists of all three levels of release
-1.3 were simulated with the bench in run MF1.
+then passes with twelve runs. The bench passed on the netlists of ``acq`` and
+``acq_eco`` in run R4, and on the fix level's netlist from two of four starts
+in run MF1.
