@@ -283,6 +283,19 @@ doc/layout.png: $(RESULTS)/6_final.gds flow/picture.tcl
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail $(LOGS)/picture.log; exit 1; }
 
+# PICTURE OF THE METAL-ONLY FIX
+# The spare cells that the fix level uses and the nets that its report lists as rerouted, drawn from its final
+# DEF with the cells on those nets and the RAMs. Like the fix report, it needs the fix level built.
+.PHONY: patch-picture
+patch-picture: meco-report
+	mkdir -p $(REPORTS)
+	LEF_FILES="$(LEFS)" DEF_FILE=$(MECO_RESULTS)/6_final.def PATCH_CELLS="$(MECO_SPARES)" \
+	  PATCH_NETS="$$(sed -n '/^nets rerouted/,/^layers/p' $(CHECKS)/meco_report.txt | awk '$$2 == "pins" {print $$1}')" \
+	  MARGIN_UM=12 IMAGE_FILE=$(CURDIR)/doc/meco_patch.png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/patch_picture.tcl > $(REPORTS)/patch_picture.log 2>&1 \
+	  || { tail $(REPORTS)/patch_picture.log; exit 1; }
+	grep -E '^(kept|area)' $(REPORTS)/patch_picture.log
+
 # ROUTING CONGESTION
 # Usage against capacity of every gcell in the centre column, from the global route that the route stage keeps,
 # and the nets on the gcells over the derated capacity, by the units that they join. The database is not a
