@@ -287,7 +287,7 @@ and only a comment in the RTL changed.
      - closed by bench ``test=core_reset``, whose second part checks every
        case and fails on the RTL of release 1.2 and on four faults of the new
        flop (run D1); model tests of each case; the same runs on the netlists
-       of ``acq`` and ``acq_eco`` (``gatesim``, run R4)
+       of ``acq``, ``acq_eco`` and ``acq_meco`` (``gatesim``, run R5)
    * - DR-24
      - A RAM's macro gate gates no flop, so opening it in reset and in scan
        shift serves neither the reset nor the chains. In shift every macro is
@@ -493,9 +493,8 @@ the documents.
      - Equivalence at ``acq_meco`` proves the patched netlist against the
        synthesized base RTL with the fix's patch. It pairs the flop by
        function, inverted, with no map, and the plan says so
-     - ``equiv`` and ``rtl`` at ``acq_meco`` (run MF1); the bench on its
-       netlist passed from two of four starts in MF1, where the other two
-       timed out, and the full ``gatesim`` of R4 is open
+     - ``equiv`` and ``rtl`` at ``acq_meco`` (runs MF1 and R5); the bench
+       on its netlist from all four starts (``gatesim``, run R5)
    * - DR-42
      - With both flops of one cluster used, cells lie up to 71.5 um from a
        free flop (``lane7c``), not the 52 and 56 um that the plan gave, and

@@ -76,24 +76,24 @@ Views
 -----
 
 Release 1.3 hands over the views that ``make views`` builds from commit
-``ed8edd7`` for three levels: the frozen level ``acq`` and the kit-update ECO
+``e6142f8`` for three levels: the frozen level ``acq`` and the kit-update ECO
 ``acq_eco``, both built again from the fixed RTL as the next full-mask
-revision and signed off in run R4, and ``acq_meco``, the metal-only fix of the map readout (DR-23) on
-release 1.2's ``acq_eco``, whose release sign-off in R4 is open (run MF1
-judged the same layout). Those of releases 1.2, 1.1 and 1.0 are built the
-same way from commits ``447b6e7`` (run R3), ``6908dcc`` (run R2) and
-``f5aa0e0`` (run R1). The target first builds the final database of a level
-where needed (``make final``, ``make eco`` or ``make meco``), then writes that
-level's views into ``build/views/acq``, ``build/views/acq_eco`` or
-``build/views/acq_meco``. For a chip that keeps release 1.2's base layers,
-``acq_meco`` is the level to integrate, and for a new full-mask set it is
-``acq_eco``.
+revision, and ``acq_meco``, the metal-only fix of the map readout (DR-23) on
+release 1.2's ``acq_eco``, all three signed off in release run R5. Those of
+releases 1.2, 1.1 and 1.0 are built the same way from commits ``447b6e7`` (run
+R3), ``6908dcc`` (run R2) and ``f5aa0e0`` (run R1). The target first builds the
+final database of a level where needed (``make final``, ``make eco`` or ``make
+meco``), then writes that level's views into ``build/views/acq``,
+``build/views/acq_eco`` or ``build/views/acq_meco``. For a chip that keeps
+release 1.2's base layers, ``acq_meco`` is the level to integrate, and for a
+new full-mask set it is ``acq_eco``.
 
 ``acq_meco`` changes only metal. It uses seven spare cells of cluster
 ``mouth1e`` (a scan flop and six gates), cuts two connections of the base and
 routes the 20 nets that it touched again, and the router moved three
-neighbouring nets. Only M1 to M4 and V1 to V3 change. Its scan chain 6 holds one flop more and no longer inverts, so
-the test patterns of release 1.2 must be generated again for it.
+neighbouring nets. Only M1 to M4 and V1 to V3 change. Its scan chain 6 holds
+one flop more and no longer inverts, so the test patterns of release 1.2 must
+be generated again for it.
 
 A check is named by the sign-off command's group as its report gives it, or by
 the make target of one of our own checks.

@@ -412,7 +412,7 @@ also hold the netlist at 50%.
 For release 1.3 the freeze was lifted for the fix of DR-23 alone, which adds
 ``map_armed_q`` and its gates to the pass sequencer (*Metal-only fix*). The
 same change, kept as a patch against release 1.2, is the fix level's RTL. The
-freeze is renewed with release run R4 at the release commit.
+freeze is renewed with release run R5 at the release commit ``e6142f8``.
 
 Cells and area
 --------------

@@ -416,7 +416,8 @@ overflow and DRC count are blank until the stage that gives them has run.
      - ``ed8edd7``
      - 24
      - release 1.3: ``make signoff --release`` on a clean clone, three levels;
-       ``acq`` and ``acq_eco`` passed, ``acq_meco`` still running
+       ``acq`` and ``acq_eco`` passed, stopped by the session's end before
+       ``acq_meco``'s verdict
      - +61.6 / +23.3
      - 0
      - +15.3 / +20.2
@@ -425,6 +426,19 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,516
      - 13,376 / 13,791
      - `r4_release.rst`_
+   * - R5
+     - ``e6142f8``
+     - 24
+     - release 1.3: ``make signoff --release`` on a clean clone, three levels;
+       all three passed, with every own check
+     - +61.6 / +23.3 / +22.5
+     - 0
+     - +15.3 / +20.2 / +20.1
+     - 0 (5 edges over the derated capacity at ``acq``)
+     - 0
+     - 75,516
+     - 13,376 / 13,791 / 13,626
+     - `r5_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -456,3 +470,4 @@ free tracks is not overflow.
 .. _m6_bench_gaps.rst: m6_bench_gaps.rst
 .. _mf1_metal_fix.rst: mf1_metal_fix.rst
 .. _r4_release.rst: r4_release.rst
+.. _r5_release.rst: r5_release.rst

@@ -161,5 +161,5 @@ The sign-off command allows twelve runs, so the early readout test now runs
 after the core reset test in the run ``test=core_reset``, and the ring timing
 test after the ring cut test in ``test=ring_cut`` (run M6). The design check
 then passes with twelve runs. The bench passed on the netlists of ``acq`` and
-``acq_eco`` in run R4, and on the fix level's netlist from two of four starts
-in run MF1.
+``acq_eco`` in runs R4 and R5, and on the fix level's netlist in run R5, from
+all four random starts (``gatesim``, 24 of 24).

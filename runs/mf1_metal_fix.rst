@@ -117,8 +117,9 @@ final netlist from random starts 1 and 3 gave no verdict within the
 command's 20 minutes, with the machine loaded by the other two levels and a
 CI run, and the runs after them were not started. From start 2 the same run
 ended in 1,003 s of wall time and passed. The configuration now sets
-``patience = 2``, which doubles every time-out and changes no check, and the
-release run R4 ran the group again in full.
+``patience = 2``, which doubles every time-out and changes no check. Release
+run R4 was stopped before it reached the group; release run R5 ran it in full
+and passed 24 of 24.
 
 Figures of the three levels in MF1 (``runs/signoff.csv`` holds them):
 

@@ -32,9 +32,14 @@ Coverage was 99.348% of lines and 98.711% of branches, and the mutant draw
 caught 29 of 30 and 19 of 20 in control logic. The bench's twelve runs took
 48 s together, over the 40 s that the command advises (a note).
 
-The sign-off of ``acq_meco`` and the own checks of the three levels were
-still running when this record was written, and the fix level's release
-sign-off is open. Its layout is the one that run MF1 judged, byte for byte.
+R4 did not end. Its sign-off of ``acq_meco`` had passed 22 groups, the bench,
+``frozen`` and ``equiv`` among them, when the machine's session ended and
+stopped the run (``make: *** [Makefile:583: signoff] Killed``); ``macros``,
+``rtl``, ``power``, ``ir``, ``drc``, ``gatesim``, ``mutants``, ``goals``,
+``record`` and the fix level's own checks had given no verdict, and the own
+checks of the first two levels had not printed. Release 1.3 is therefore not
+cut by R4: run R5 repeats ``make signoff`` from a clean clone of commit
+``e6142f8``, which changed only documents since ``ed8edd7`` (*runs*, R5).
 
 Checksums
 ---------
