@@ -332,9 +332,13 @@ the make target of one of our own checks.
 
    * - spare list
      - ``acq_meco``
-     - ``make views`` writes ``build/views/acq_meco/spares.txt`` from the fix level's final database.
-     - ``make spare-report`` with the used spares named, and ``make eco-check`` against the base.
-     - Seven spares of ``mouth1e`` are used, among them its first flop. Its second flop must stay free (*plan*, Metal-only fix).
+     - ``make views`` writes ``build/views/acq_meco/spares.txt`` from the fix
+       level's final database.
+     - ``make spare-report`` with the used spares named, and ``make
+       eco-check`` against the base.
+     - Seven spares of ``mouth1e`` are used, among them its first flop. Its
+       second flop must stay free (*plan*, Metal-only fix).
+
 Each Liberty model is written in a session with that corner's libraries alone,
 from the level's SDC without the ports' driving cells, with propagated clocks
 and no clock source latency, and with the level's SPEF. Its arcs start at the
