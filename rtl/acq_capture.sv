@@ -129,14 +129,24 @@ module acq_capture (
   end
 
   // CORE SIDE
+  // A request still high from before a core reset is acknowledged but not taken.
   logic        core_take;
+  logic        core_seen_low_q;
   logic        write_q;
   logic [63:0] word_q;
   logic [10:0] word_index_q;
   logic        valid_q;
   logic        error_q;
 
-  assign core_take = core_req_sync & !core_ack_q;
+  assign core_take = core_req_sync & !core_ack_q & core_seen_low_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_seen_low_q <= 1'b0;
+    end else if (!core_req_sync) begin
+      core_seen_low_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

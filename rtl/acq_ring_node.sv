@@ -61,22 +61,35 @@ module acq_ring_node #(
   logic       desc_req_out;
   logic       desc_req_sync;
   logic       desc_ack_q;
-  logic       desc_ack_out;
   logic       desc_ack_sync;
+  logic       desc_wrote_q;
   logic       core_ok_sync;
-  logic [7:0] status_sync;
+  logic       core_down_q;
+  logic       down_sync;
+  logic       down_seen_out;
+  logic       down_seen_in;
+  logic       down_seen_sync;
+  logic       status_req_q;
+  logic       status_req_sync;
+  logic       status_ack_q;
+  logic       status_ack_sync;
+  logic [7:0] status_hold_q;
 
   assign cmd_req_out = cmd_req_q & ring_rst_n;
   assign desc_req_out = desc_req_q & ring_rst_n;
   assign cmd_ack_out = cmd_ack_q & core_rst_n;
-  assign desc_ack_out = desc_ack_q & core_rst_n;
+  assign down_seen_out = down_sync & ring_rst_n;
+  assign down_seen_in = down_seen_out & core_rst_n;
 
   acq_sync u_cmd_req_sync (.clk(core_clk), .d(cmd_req_out), .q(cmd_req_sync));
   acq_sync u_desc_req_sync (.clk(core_clk), .d(desc_req_out), .q(desc_req_sync));
   acq_sync u_cmd_ack_sync (.clk(ring_clk), .d(cmd_ack_out), .q(cmd_ack_sync));
-  acq_sync u_desc_ack_sync (.clk(ring_clk), .d(desc_ack_out), .q(desc_ack_sync));
+  acq_sync u_desc_ack_sync (.clk(ring_clk), .d(desc_ack_q), .q(desc_ack_sync));
   acq_sync u_core_rst_sync (.clk(ring_clk), .d(core_rst_n), .q(core_ok_sync));
-  acq_sync #(.WIDTH(8)) u_status_sync (.clk(ring_clk), .d(core_status), .q(status_sync));
+  acq_sync u_down_sync (.clk(ring_clk), .d(core_down_q), .q(down_sync));
+  acq_sync u_down_seen_sync (.clk(core_clk), .d(down_seen_in), .q(down_seen_sync));
+  acq_sync u_status_req_sync (.clk(core_clk), .d(status_req_q), .q(status_req_sync));
+  acq_sync u_status_ack_sync (.clk(ring_clk), .d(status_ack_q), .q(status_ack_sync));
 
   // FORWARDING
   logic [7:0] in_data_q;
@@ -181,9 +194,18 @@ module acq_ring_node #(
 
   // refusal, taken at byte 2
   logic cmd_pending_q;
+  logic cmd_held_q;
+  logic cmd_busy;
   logic desc_pending_q;
+  logic desc_held_q;
+  logic desc_busy;
+  logic down_q;
+  logic down_end;
 
-  assign busy = !core_ok_sync | cmd_pending_q | desc_pending_q;
+  assign down_end = down_q & !down_sync;
+  assign cmd_busy = cmd_pending_q & !(down_end & !cmd_held_q);
+  assign desc_busy = desc_pending_q & !(down_end & !desc_held_q);
+  assign busy = !core_ok_sync | down_sync | cmd_busy | desc_busy;
 
   always_comb begin
     known = 1'b1;
@@ -197,7 +219,7 @@ module acq_ring_node #(
     endcase
   end
 
-  assign refused = (guarded & busy) | (config_reg & access_write_q & cmd_pending_q);
+  assign refused = (guarded & busy) | (config_reg & access_write_q & cmd_busy);
 
   // REGISTERS
   logic [3:0]  plan_nsat_q;
@@ -217,6 +239,7 @@ module acq_ring_node #(
   logic        desc_aborted_q;
   logic [4:0]  error_q;
   logic [2:0]  cmd_code_q;
+  logic [7:0]  status_word_q;
 
   assign cfg_plan = {plan_thresh_q, 4'd0, plan_mag_shift_q, 2'd0, plan_bins_q, plan_nsat_q};
   assign cfg_bin_step = bin_step_q;
@@ -228,7 +251,7 @@ module acq_ring_node #(
   always_comb begin
     case (in_data_q)
       REG_ID: read_value = {16'h4D41, 8'h01, 8'(TAPS)};
-      REG_STATUS: read_value = {24'd0, status_sync};
+      REG_STATUS: read_value = {24'd0, status_word_q};
       REG_ERROR: read_value = {27'd0, error_q};
       REG_PLAN: read_value = {8'd0, cfg_plan};
       REG_BIN_STEP: read_value = {16'd0, bin_step_q};
@@ -308,6 +331,18 @@ module acq_ring_node #(
     end
   end
 
+  // CORE RESET, RING SIDE
+  // The core holds core_down_q from each of its resets until it has seen this side take it, so no reset
+  // is missed. Handshakes still open when the reset is seen to end are closed here, and requests made
+  // while it is seen go out only then, because the core takes no request before it.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      down_q <= 1'b0;
+    end else begin
+      down_q <= down_sync;
+    end
+  end
+
   // COMMAND HANDSHAKE, RING SIDE
   logic cmd_start;
 
@@ -323,15 +358,18 @@ module acq_ring_node #(
     if (!ring_rst_n) begin
       cmd_req_q <= 1'b0;
       cmd_pending_q <= 1'b0;
+      cmd_held_q <= 1'b0;
     end else if (cmd_start) begin
-      cmd_req_q <= 1'b1;
+      cmd_req_q <= !down_sync;
       cmd_pending_q <= 1'b1;
-    end else if (cmd_pending_q & !core_ok_sync) begin
-      cmd_req_q <= 1'b0;
-      cmd_pending_q <= 1'b0;
+      cmd_held_q <= down_sync;
+    end else if (down_end) begin
+      cmd_req_q <= cmd_held_q;
+      cmd_pending_q <= cmd_held_q;
+      cmd_held_q <= 1'b0;
     end else if (cmd_req_q & cmd_ack_sync) begin
       cmd_req_q <= 1'b0;
-    end else if (!cmd_req_q & !cmd_ack_sync) begin
+    end else if (!cmd_req_q & !cmd_ack_sync & !cmd_held_q) begin
       cmd_pending_q <= 1'b0;
     end
   end
@@ -346,7 +384,7 @@ module acq_ring_node #(
 
   assign desc_start = write & (reg_addr_q == REG_DESC_CMD) & good_desc_command;
   assign desc_taken = desc_req_q & desc_ack_sync;
-  assign desc_abort = desc_req_q & !desc_ack_sync & !core_ok_sync;
+  assign desc_abort = down_end & desc_req_q & !desc_ack_sync;
 
   always_ff @(posedge ring_clk) begin
     if (desc_start) begin
@@ -366,22 +404,46 @@ module acq_ring_node #(
     if (!ring_rst_n) begin
       desc_req_q <= 1'b0;
       desc_pending_q <= 1'b0;
+      desc_held_q <= 1'b0;
       desc_done_q <= 1'b0;
       desc_aborted_q <= 1'b0;
     end else if (desc_start) begin
-      desc_req_q <= 1'b1;
+      desc_req_q <= !down_sync;
       desc_pending_q <= 1'b1;
+      desc_held_q <= down_sync;
       desc_done_q <= 1'b0;
       desc_aborted_q <= 1'b0;
     end else if (desc_taken) begin
       desc_req_q <= 1'b0;
       desc_done_q <= 1'b1;
-    end else if (desc_abort) begin
-      desc_req_q <= 1'b0;
+    end else if (down_end) begin
+      desc_req_q <= desc_held_q;
+      desc_pending_q <= desc_held_q;
+      desc_held_q <= 1'b0;
+      desc_aborted_q <= desc_abort;
+    end else if (!desc_req_q & !desc_ack_sync & !desc_held_q) begin
       desc_pending_q <= 1'b0;
-      desc_aborted_q <= 1'b1;
-    end else if (!desc_req_q & !desc_ack_sync) begin
-      desc_pending_q <= 1'b0;
+    end
+  end
+
+  // STATUS, RING SIDE
+  // The core copies its status into status_hold_q when it sees status_req_q change, and answers on
+  // status_ack_q. The word is taken only once the answer is seen, so its bits come from one core cycle.
+  logic status_load;
+
+  assign status_load = ring_rst_n & (status_ack_sync == status_req_q);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      status_req_q <= 1'b0;
+    end else if (status_load) begin
+      status_req_q <= !status_req_q;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (status_load) begin
+      status_word_q <= status_hold_q;
     end
   end
 
@@ -408,17 +470,53 @@ module acq_ring_node #(
     end
   end
 
+  // CORE RESET, CORE SIDE
+  // A reset sets down_event_q, which raises core_down_q once the ring side has let the last one fall.
+  // core_down_q falls when the ring side has seen it, with no descriptor answer left outstanding.
+  // The reset also clears the echo's synchronizer, so core_down_q rises within the reset from any
+  // power-up state. An echo still high from the last reset then merges the two.
+  logic down_event_q;
+  logic link_up;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      down_event_q <= 1'b1;
+    end else if (core_down_q) begin
+      down_event_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_down_q <= core_down_q ? !(core_rst_n & !down_event_q & down_seen_sync & !desc_ack_q & !desc_wrote_q)
+                               : (down_event_q | !core_rst_n) & !down_seen_sync;
+  end
+
+  assign link_up = core_rst_n & !core_down_q & !down_event_q;
+
   // COMMAND HANDSHAKE, CORE SIDE
-  // A request still high when a short core reset ends is taken again.
+  // A request is taken only once it has been seen low with the link up, so one left high from before
+  // a core reset is never taken.
   logic cmd_valid_q;
+  logic cmd_seen_low_q;
+  logic cmd_take;
+
+  assign cmd_take = cmd_req_sync & !cmd_ack_q & cmd_seen_low_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!link_up) begin
+      cmd_seen_low_q <= 1'b0;
+    end else if (!cmd_req_sync) begin
+      cmd_seen_low_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cmd_ack_q <= 1'b0;
       cmd_valid_q <= 1'b0;
     end else begin
-      cmd_ack_q <= cmd_req_sync;
-      cmd_valid_q <= cmd_req_sync & !cmd_ack_q;
+      cmd_ack_q <= cmd_req_sync & (cmd_ack_q | cmd_take);
+      cmd_valid_q <= cmd_take;
     end
   end
 
@@ -434,18 +532,26 @@ module acq_ring_node #(
   } desc_state_t;
 
   desc_state_t desc_state_q;
+  logic        desc_seen_low_q;
   logic        core_desc_we_q;
   logic [5:0]  core_desc_addr_q;
   logic [27:0] core_desc_wdata_q;
 
   always_ff @(posedge core_clk) begin
+    if (!link_up) begin
+      desc_seen_low_q <= 1'b0;
+    end else if (!desc_req_sync) begin
+      desc_seen_low_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       desc_state_q <= DESC_IDLE;
-      desc_ack_q <= 1'b0;
     end else begin
       case (desc_state_q)
         DESC_IDLE: begin
-          if (desc_req_sync) begin
+          if (desc_req_sync & desc_seen_low_q) begin
             desc_state_q <= DESC_ASK;
           end
         end
@@ -457,18 +563,30 @@ module acq_ring_node #(
           end
         end
         DESC_WAIT1: desc_state_q <= DESC_WAIT2;
-        DESC_WAIT2: begin
-          desc_state_q <= DESC_ACK;
-          desc_ack_q <= 1'b1;
-        end
+        DESC_WAIT2: desc_state_q <= DESC_ACK;
         DESC_ACK: begin
           if (!desc_req_sync) begin
             desc_state_q <= DESC_IDLE;
-            desc_ack_q <= 1'b0;
           end
         end
         default: desc_state_q <= DESC_IDLE;
       endcase
+    end
+  end
+
+  // The answer outlives a core reset: a write is recorded on the edge that writes the RAM and a read
+  // on the edge that takes its data, so the ring side always learns of an access that had its effect.
+  always_ff @(posedge core_clk) begin
+    if (!desc_req_sync) begin
+      desc_ack_q <= 1'b0;
+      desc_wrote_q <= 1'b0;
+    end else begin
+      if (desc_req & desc_grant & core_desc_we_q) begin
+        desc_wrote_q <= 1'b1;
+      end
+      if ((desc_state_q == DESC_WAIT2) | (desc_wrote_q & (desc_state_q == DESC_IDLE))) begin
+        desc_ack_q <= 1'b1;
+      end
     end
   end
 
@@ -487,5 +605,13 @@ module acq_ring_node #(
   assign desc_we = core_desc_we_q;
   assign desc_addr = core_desc_addr_q;
   assign desc_wdata = core_desc_wdata_q;
+
+  // STATUS, CORE SIDE
+  always_ff @(posedge core_clk) begin
+    status_ack_q <= status_req_sync;
+    if (status_req_sync != status_ack_q) begin
+      status_hold_q <= core_status;
+    end
+  end
 
 endmodule

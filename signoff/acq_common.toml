@@ -70,7 +70,18 @@ reason = "Each reset input clears its own synchronizer at once and is released o
 scheme = "synchroniser"
 from = ["u_capture.fe_req_q", "u_capture.core_ack_q", "u_ring_node.cmd_req_q", "u_ring_node.cmd_ack_q", "u_ring_node.desc_req_q", "u_ring_node.desc_ack_q"]
 gated_by = ["u_fe_rst.rst_n_q", "u_core_rst.rst_n_q", "u_ring_rst.rst_n_q"]
-reason = "Request and acknowledge levels of the four-phase handshakes, each forced low by the synchronized reset of the domain that drives it."
+reason = "Request and acknowledge levels of the four-phase handshakes. Each is forced low by the synchronized reset of the domain that drives it, but for the descriptor acknowledge, which outlives a core reset until the request falls."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_down_q", "u_ring_node.u_down_sync.sync_q"]
+gated_by = ["u_ring_rst.rst_n_q", "u_core_rst.rst_n_q"]
+reason = "Four-phase handshake that brings every core reset to the ring side: the core holds its level from the reset until the ring side's echo returns. The echo is forced low by the ring reset, and by the core reset at the core's synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.status_req_q", "u_ring_node.status_ack_q"]
+reason = "Request toggle and acknowledge of the STATUS word transfer."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,9 +94,9 @@ from = ["u_capture.run_q", "u_capture.fe_active_q", "u_capture.fe_overrun_q"]
 reason = "Capture run level to the front end, and its activity and lost-word levels back to the core."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_pass_seq.status_q"]
-reason = "Core status levels read over the ring, which may lag the core by the synchronizer's cycles."
+scheme = "qualified"
+from = ["u_ring_node.status_hold_q"]
+reason = "STATUS word held in the core domain from the request toggle until its acknowledge is seen; the ring node loads it as a whole on the synchronized acknowledge, so its bits come from one core cycle."
 
 [[crossing]]
 scheme = "qualified"
