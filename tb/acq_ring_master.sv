@@ -24,6 +24,8 @@ module acq_ring_master (
   int           request_count = 0;
   int           edge_count = -1;       // cycle of the running plan, for reset timing
   realtime      frame_end_time;        // edge that takes the last byte of the last frame
+  int           probe_first = -1;      // first frame that may stop the plan, -1 for none
+  int           probe_served = -1;     // first of those not refused
 
   initial begin
     ring_in_data = 8'h00;
@@ -33,6 +35,14 @@ module acq_ring_master (
   function automatic void plan_clear();
     request_count = 0;
     edge_count = -1;
+    probe_first = -1;
+    probe_served = -1;
+  endfunction
+
+  // From frame index first on, the plan stops after the first frame that the node does not
+  // refuse. Its status byte is back at ring_out just before the next frame would start.
+  function automatic void plan_probes(int first);
+    probe_first = first;
   endfunction
 
   // Bytes 0 to 7 are node, command, address, four data bytes and the last byte. Bytes
@@ -190,6 +200,13 @@ module acq_ring_master (
       edge_count = cycle;
       if (cycle >= 2)
         echo_word[cycle - 2] = {ring_out_frame, ring_out_data};
+      if (cycle >= 2 && probe_first >= 0 && probe_served < 0)
+        for (int frame = probe_first; frame < request_count; frame++)
+          if (frame_first[frame] + 7 == cycle - 2 && echo_word[cycle - 2][7:0] !== 8'h02) begin
+            probe_served = frame;
+            if (cycle < plan_length)
+              plan_length = cycle;
+          end
       if (cycle >= 1 && cycle <= plan_length && plan_word[cycle - 1][8] &&
           (cycle == plan_length || !plan_word[cycle][8]))
         frame_end_time = last_rise;

@@ -574,23 +574,24 @@ module acq_tb;
     check_bits("descriptor word after the accepted write", data, 32'hFFFF_FFFF, VALUE_WRITTEN);
     clear_error();
 
-    // Core reset while a descriptor read is pending: the access is aborted and DESC_DATA
-    // keeps the last completed read.
+    // Core reset 2 ns before a descriptor read takes effect: the core never serves it, so it
+    // stays pending through the reset and is aborted once the node sees the reset end.
+    // DESC_DATA keeps the last completed read.
     ring.write_reg(REG_DESC_ADDR, SCRATCH_OTHER);
     ring.plan_clear();
     ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ, 4);
     fork
       ring.plan_run();
-      assert_core_at(10, 0.5);
+      assert_core_at(9, 3.0);
     join
     ring.check_frame(0, ACCESS_DONE, "descriptor read before the reset", data);
+    ring_cycles(10);
+    ring.read_check(REG_DESC_STATUS, DESC_PENDING, "DESC_STATUS in the reset");
+    #0.4 core_rst_n = 1'b1;
     ring.wait_desc("aborted descriptor read", status);
     check_bits("DESC_STATUS after abort", status, 32'h7, DESC_ABORTED);
     check_error(ERROR_DESC_ABORTED, "ERROR after abort");
     clear_error();
-    ring_cycles(2);
-    #0.4 core_rst_n = 1'b1;
-    ring_cycles(8);
     ring.read_check(REG_DESC_DATA, VALUE_WRITTEN, "DESC_DATA after abort");
 
     // The core starts over: sequence 1, no valid capture, same RAM contents.
@@ -1019,6 +1020,230 @@ module acq_tb;
     check_bits("STATUS after the invalid readout", status, 32'hFF, 32'h1 << SNAPSHOT_DONE);
   endtask
 
+  // TEST RESET_SWEEP
+  // Core resets of each width start at each offset from the edge at which a CONTROL or
+  // DESC_CMD write takes effect. Probe frames follow back to back, and the plan stops after
+  // the first that the node serves. A descriptor probe replaces DESC_STATUS, so such a point
+  // takes the outcome of the swept access from ERROR.desc_aborted alone. The probe therefore
+  // alternates with a capture command.
+  localparam int  SWEEP_COMMAND = 0;
+  localparam int  SWEEP_READ    = 1;
+  localparam int  SWEEP_WRITE   = 2;
+  localparam int  PROBE_FRAMES  = 6;
+  localparam real WRITE_EDGE    = 35.0;    // from the falling edge that drives byte 6
+  localparam logic [31:0] STATUS_BUSY = (32'h1 << CAPTURE_BUSY) | (32'h1 << SNAPSHOT_BUSY) |
+                                        (32'h1 << READOUT_BUSY);
+  localparam logic [31:0] STATUS_WAIT = STATUS_BUSY | (32'h1 << COMMAND_REJECTED);
+
+  string       sweep_names [3] = '{"command", "descriptor read", "descriptor write"};
+  int          reset_widths [6] = '{1, 2, 5, 12, 25, 45};
+  int          sweep_words [2] = '{SCRATCH_OTHER, SCRATCH_WORD};
+  logic [27:0] sweep_values [2];
+  logic [27:0] sweep_data;                 // DESC_DATA as the node should return it
+  int          sweep_address;              // DESC_ADDR
+  int          fresh_count = 0;
+  int          done_count;
+  int          aborted_count;
+  int          capture_probes;
+  int          desc_probes;
+
+  function automatic logic [27:0] fresh_value();
+    fresh_count++;
+    return 28'hA50_0000 + 28'(fresh_count);
+  endfunction
+
+  // The two scratch words always differ, so one of them differs from DESC_DATA.
+  function automatic int sweep_slot();
+    return (sweep_values[0] != sweep_data) ? 0 : 1;
+  endfunction
+
+  task automatic sweep_point(int sweep, int width, real offset, bit capture_probe);
+    string       what;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] desc_status;
+    logic [31:0] expected;
+    logic [27:0] value_new;
+    int          slot;
+    int          swept;
+    int          taken;
+    bit          uses_desc;
+    bit          aborted;
+
+    what = $sformatf("%s sweep, reset of %0d ns at %0.1f ns", sweep_names[sweep], width, offset);
+    taken = sink.beats;
+    slot = sweep_slot();
+    uses_desc = (sweep != SWEEP_COMMAND) || !capture_probe;
+    aborted = 1'b0;
+
+    // Swept write and probes
+    ring.plan_clear();
+    if (uses_desc && sweep_address != sweep_words[slot])
+      ring.plan_access(1'b1, REG_DESC_ADDR, sweep_words[slot]);
+    if (sweep == SWEEP_WRITE) begin
+      value_new = fresh_value();
+      ring.plan_access(1'b1, REG_DESC_DATA, {4'd0, value_new});
+    end
+    case (sweep)
+      SWEEP_COMMAND: ring.plan_access(1'b1, REG_CONTROL, COMMAND_SNAPSHOT);
+      SWEEP_READ:    ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+      default:       ring.plan_access(1'b1, REG_DESC_CMD, DESC_WRITE);
+    endcase
+    swept = ring.request_count - 1;
+    for (int i = 0; i < PROBE_FRAMES; i++) begin
+      if (capture_probe)
+        ring.plan_access(1'b1, REG_CONTROL, COMMAND_CAPTURE);
+      else
+        ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    end
+    ring.plan_probes(swept + 1);
+    fork
+      ring.plan_run();
+      assert_core_at(9 * swept + 6, WRITE_EDGE + offset);
+      release_core_at(9 * swept + 6, WRITE_EDGE + offset + width);
+    join
+    if (uses_desc)
+      sweep_address = sweep_words[slot];
+
+    for (int i = 0; i < swept; i++)
+      ring.check_frame(i, ACCESS_DONE, {what, ": setup write"}, data);
+    ring.check_frame(swept, ACCESS_DONE, {what, ": swept write"}, data);
+    if (ring.probe_served < 0)
+      fail($sformatf("%s: all %0d probe frames refused", what, PROBE_FRAMES));
+    else
+      ring.check_frame(ring.probe_served, ACCESS_DONE, {what, ": first probe served"}, data);
+
+    // Registers once the node serves again
+    if (uses_desc)
+      ring.wait_desc(what, desc_status);
+    expected = capture_probe ? (32'h1 << CAPTURE_BUSY) : 32'd0;
+    ring.plan_clear();
+    ring.plan_access(1'b0, REG_ERROR, 32'd0);
+    ring.plan_access(1'b0, REG_STATUS, 32'd0);
+    if (uses_desc)
+      ring.plan_access(1'b0, REG_DESC_DATA, 32'd0);
+    if (sweep == SWEEP_WRITE && capture_probe)
+      ring.plan_access(1'b1, REG_DESC_CMD, DESC_READ);
+    ring.plan_run();
+    ring.check_frame(0, ACCESS_DONE, {what, ": ERROR read"}, error);
+    if (uses_desc)
+      ring.check_frame(2, ACCESS_DONE, {what, ": DESC_DATA read"}, data);
+    status = ring.echo_data(1);
+    if (ring.echo_status(1) !== 8'h01)
+      ring.read_status(status);
+    if ((status & STATUS_WAIT) !== expected)
+      ring.wait_status(STATUS_WAIT, expected, 10, what, status);
+    check_bits({what, ": STATUS"}, status, 32'hFF, expected);
+    if ((error & ~ERROR_REFUSED) !== 32'd0)
+      ring.write_reg(REG_ERROR, 32'h1F);
+
+    // Outcome against the word and DESC_DATA
+    if (sweep == SWEEP_COMMAND) begin
+      check_bits({what, ": ERROR"}, error, ~ERROR_REFUSED, 32'd0);
+      if (!capture_probe) begin
+        check_bits({what, ": DESC_STATUS after the probe read"}, desc_status, 32'hFF, DESC_DONE);
+        check_bits({what, ": DESC_DATA after the probe read"}, data, 32'hFFFF_FFFF,
+                   sweep_values[slot]);
+      end
+    end else begin
+      if (capture_probe) begin
+        aborted = desc_status[2];
+        if (desc_status !== DESC_DONE && desc_status !== DESC_ABORTED)
+          fail($sformatf("%s: DESC_STATUS %08h, neither done nor aborted", what, desc_status));
+      end else begin
+        aborted = error[3];
+        check_bits({what, ": DESC_STATUS after the probe read"}, desc_status, 32'hFF, DESC_DONE);
+      end
+      check_bits($sformatf("%s: ERROR with DESC_STATUS %08h", what, desc_status), error,
+                 ~ERROR_REFUSED, aborted ? ERROR_DESC_ABORTED : 32'd0);
+      if (aborted)
+        aborted_count++;
+      else
+        done_count++;
+    end
+
+    if (sweep == SWEEP_READ && capture_probe) begin
+      check_bits($sformatf("%s: DESC_DATA after the %s read", what, aborted ? "aborted" : "done"),
+                 data, 32'hFFFF_FFFF, aborted ? sweep_data : sweep_values[slot]);
+    end else if (sweep == SWEEP_READ) begin
+      check_bits({what, ": DESC_DATA after the probe read"}, data, 32'hFFFF_FFFF,
+                 sweep_values[slot]);
+    end else if (sweep == SWEEP_WRITE && capture_probe) begin
+      check_bits({what, ": DESC_DATA after a write"}, data, 32'hFFFF_FFFF, sweep_data);
+      ring.check_frame(3, ACCESS_DONE, {what, ": read-back"}, data);
+      ring.wait_desc({what, ": read-back"}, desc_status);
+      ring.read_reg(REG_DESC_DATA, data);
+      check_bits($sformatf("%s: word after the %s write", what, aborted ? "aborted" : "done"),
+                 data, 32'hFFFF_FFFF, aborted ? sweep_values[slot] : value_new);
+      sweep_values[slot] = data[27:0];
+    end else if (sweep == SWEEP_WRITE) begin
+      check_bits($sformatf("%s: word read by the probe after the %s write", what,
+                           aborted ? "aborted" : "done"),
+                 data, 32'hFFFF_FFFF, aborted ? sweep_values[slot] : value_new);
+      sweep_values[slot] = data[27:0];
+    end
+    if (uses_desc)
+      sweep_data = data[27:0];
+
+    if (sink.beats != taken)
+      fail($sformatf("%s: %0d beats streamed", what, sink.beats - taken));
+
+    // A capture left running would reject the next swept command.
+    if (sweep == SWEEP_COMMAND && (status & STATUS_BUSY) !== 32'd0) begin
+      core_reset_now();
+      ring.read_status(status);
+    end
+    if (capture_probe)
+      capture_probes++;
+    else
+      desc_probes++;
+  endtask
+
+  task automatic reset_sweep(int sweep, real first_offset, real step, int steps);
+    logic [31:0] status;
+    real         offset;
+    int          resets;
+    done_count = 0;
+    aborted_count = 0;
+    capture_probes = 0;
+    desc_probes = 0;
+    resets = 0;
+    for (int w = 0; w < 6; w++)
+      for (int k = 0; k < steps; k++) begin
+        offset = first_offset + k * step;
+
+        // A command written after the reset has ended is an ordinary command. Every other
+        // reset here asserts after the frame has ended, and the core must be idle after it.
+        if (sweep == SWEEP_COMMAND && offset + reset_widths[w] <= 0.0)
+          continue;
+        sweep_point(sweep, reset_widths[w], offset, (k + w) % 2 == 1);
+        resets++;
+      end
+    core_reset_now();
+    ring.read_status(status);
+    if (sweep == SWEEP_COMMAND)
+      $display("[%0t] %s sweep: %0d resets, then %0d capture and %0d descriptor read probes",
+               $realtime, sweep_names[sweep], resets, capture_probes, desc_probes);
+    else
+      $display("[%0t] %s sweep: %0d resets, %0d accesses done and %0d aborted, then %0d capture and %0d descriptor read probes",
+               $realtime, sweep_names[sweep], resets, done_count, aborted_count, capture_probes,
+               desc_probes);
+  endtask
+
+  task automatic test_reset_sweep();
+    start_bench();
+    sweep_values[0] = fresh_value();
+    sweep_values[1] = fresh_value();
+    desc_write(sweep_words[0], sweep_values[0]);
+    desc_write(sweep_words[1], sweep_values[1]);
+    sweep_address = sweep_words[1];
+    sweep_data = 28'd0;
+    reset_sweep(SWEEP_COMMAND, -5.5, 3.6, 22);
+    reset_sweep(SWEEP_READ, -25.5, 4.2, 23);
+    reset_sweep(SWEEP_WRITE, -25.5, 4.2, 23);
+  endtask
+
   // TEST POWER_UP
   // The run starts from the power-up state of every register and latch, random in two states and
   // unknown in four, with the resets released. Each reset is then applied alone, the core's last,
@@ -1125,10 +1350,12 @@ module acq_tb;
       fe_period = FE_PERIOD_REAL;
       watchdog_ns = 2.2e6;
     end
+    if (test_name == "core_reset")
+      watchdog_ns = 2.0e6;
     $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
                             "ring_reset", "commands", "capture_start", "ring_cut",
-                            "ring_timing", "power_up", "cold_start"})) begin
+                            "ring_timing", "reset_sweep", "power_up", "cold_start"})) begin
       fail($sformatf("no test named '%s'", test_name));
       finish_bench();
     end
@@ -1179,6 +1406,15 @@ module acq_tb;
     if (test_name == "core_reset") begin
       test_core_reset();
       test_early_readout();
+      test_reset_sweep();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
       finish_bench();
     end
   end
