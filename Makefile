@@ -183,73 +183,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb scripts/gds_dates.py
 	python3 scripts/gds_dates.py $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-# METAL-ONLY FIX
-# The fix level starts from release 1.2's kit-update level, rebuilt from that commit's files in a folder of its
-# own at eight threads, at which the flow repeats exactly. The build stops unless its final DEF and GDS are those
-# of the release record. The fix then takes spare cells of the base and routes only the nets that it touched.
-MECO_BASE_COMMIT := 447b6e7
-MECO_BASE := $(CURDIR)/build/meco-base
-MECO_BASE_RESULTS := $(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/eco
-MECO_VARIANT := meco
-# The base is built on cores of its own, so that make signoff can build the frozen layout beside it.
-MECO_BASE_CPUS ?= 8-14
-MECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(MECO_VARIANT)
-MECO_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(MECO_VARIANT)
-MECO_SPARES := spare_mouth1e_sdfh_0 spare_mouth1e_oai21_0 spare_mouth1e_and2_0 spare_mouth1e_xor2_0 \
-  spare_mouth1e_nor2_0 spare_mouth1e_nand2_0 spare_mouth1e_nand2_1
-# The fix level's RTL is the base's with the patch in eco/, applied to a copy and synthesized for equivalence.
-MECO_PATCH := eco/map_readout.patch
-MECO_RTL := $(CURDIR)/build/meco-rtl
-MECO_SYNTH_DIR := $(BUILD)/meco-synth
-
-.PHONY: meco-base meco meco-report
-meco-base: $(MECO_BASE)/base.done
-
-$(MECO_BASE)/base.done: flow/meco_base.sha256
-	rm -rf $(MECO_BASE)
-	mkdir -p $(MECO_BASE)
-	git archive $(MECO_BASE_COMMIT) | tar -x -C $(MECO_BASE)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(MECO_BASE) final eco \
-	  CPUS=$(MECO_BASE_CPUS) THREADS=8 > $(MECO_BASE)/build.log 2>&1 || { tail -20 $(MECO_BASE)/build.log; exit 1; }
-	cd $(MECO_BASE_RESULTS) && sha256sum -c $(CURDIR)/flow/meco_base.sha256
-	touch $@
-
-meco: $(MECO_RESULTS)/6_final.gds $(MECO_SYNTH_DIR)/$(DESIGN).v
-
-$(MECO_SYNTH_DIR)/$(DESIGN).v: RTL_FILES = $(addprefix $(MECO_RTL)/,$(notdir $(sort $(wildcard rtl/*.sv))))
-$(MECO_SYNTH_DIR)/$(DESIGN).v: $(MECO_BASE)/base.done $(MECO_PATCH) tools/synth.tcl
-	rm -rf $(MECO_RTL)
-	cp -r $(MECO_BASE)/rtl $(MECO_RTL)
-	patch -d $(MECO_RTL) -p2 < $(MECO_PATCH)
-	mkdir -p $(MECO_SYNTH_DIR)
-	$(call synthesize,$(MECO_SYNTH_DIR),$(TAPS))
-
-$(MECO_RESULTS)/6_1_fill.odb: $(MECO_BASE)/base.done $(KIT)/banned.txt flow/meco.tcl flow/layer_rc.tcl \
-  $(MECO_ROUTING_HOOK)
-	mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(REPORTS)
-	DATABASE=$(MECO_BASE_RESULTS)/6_final.odb SDC_FILE=$(MECO_BASE_RESULTS)/6_final.sdc KIT_DIR=$(KIT) \
-	  LAYER_RC_TCL=flow/layer_rc.tcl SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" \
-	  REPORT_FILE=$(REPORTS)/meco.txt DRC_REPORT=$(REPORTS)/meco_drc.rpt RESULT=$@ SPARES_USED="$(MECO_SPARES)" \
-	  ROUTING_HOOK=$(MECO_ROUTING_HOOK) \
-	  $(PIN) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/meco.tcl > $(MECO_LOGS)/meco.log 2>&1 \
-	  || { tail -20 $(MECO_LOGS)/meco.log; exit 1; }
-	cp $(MECO_BASE_RESULTS)/6_final.sdc $(MECO_RESULTS)/6_1_fill.sdc
-	cat $(REPORTS)/meco.txt
-
-$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_1_fill.odb scripts/gds_dates.py
-	$(ORFS) FLOW_VARIANT=$(MECO_VARIANT) RCX_RULES=$(KIT)/rcx_patterns.rules SET_RC_TCL=$(KIT)/setRC.tcl \
-	  do-6_report do-gds
-	python3 scripts/gds_dates.py $@
-	cp $(MECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_final.sdc
-
-# The fix's own report: spares used, nets whose wires changed and the layers on which they changed, from the
-# base's final DEF and the fix's.
-meco-report:
-	@test -f $(MECO_RESULTS)/6_final.def || { echo "$(MECO_RESULTS)/6_final.def does not exist"; exit 1; }
-	@mkdir -p $(CHECKS)
-	python3 scripts/meco_report.py $(MECO_BASE_RESULTS)/6_final.def $(MECO_RESULTS)/6_final.def \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --used $(MECO_SPARES) --out $(CHECKS)/meco_report.txt
-
 # CHECKS
 # The flow's routing layers come from its own settings. FLOORPLAN_DEF names another DEF to check.
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
@@ -283,18 +216,15 @@ doc/layout.png: $(RESULTS)/6_final.gds flow/picture.tcl
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail $(LOGS)/picture.log; exit 1; }
 
-# PICTURE OF THE METAL-ONLY FIX
-# The spare cells that the fix level uses and the nets that its report lists as rerouted, drawn from its final
-# DEF with the cells on those nets and the RAMs. Like the fix report, it needs the fix level built.
-.PHONY: patch-picture
-patch-picture: meco-report
+# RING NODE FIGURES
+# The node alone in the four-state simulator: the command handshake's length, how long DESC_STATUS shows done
+# before pending clears, the age of the STATUS copy and how soon the node sees a core reset and its end.
+.PHONY: ring-figures
+ring-figures:
 	mkdir -p $(REPORTS)
-	LEF_FILES="$(LEFS)" DEF_FILE=$(MECO_RESULTS)/6_final.def PATCH_CELLS="$(MECO_SPARES)" \
-	  PATCH_NETS="$$(sed -n '/^nets rerouted/,/^layers/p' $(CHECKS)/meco_report.txt | awk '$$2 == "pins" {print $$1}')" \
-	  MARGIN_UM=12 IMAGE_FILE=$(CURDIR)/doc/meco_patch.png QT_QPA_PLATFORM=offscreen \
-	  $(PIN) openroad -exit -no_init -threads $(THREADS) flow/patch_picture.tcl > $(REPORTS)/patch_picture.log 2>&1 \
-	  || { tail $(REPORTS)/patch_picture.log; exit 1; }
-	grep -E '^(kept|area)' $(REPORTS)/patch_picture.log
+	$(SIMULATE) --top ring_figures_tb rtl/acq_sync.sv rtl/acq_reset_sync.sv rtl/acq_ring_node.sv \
+	  tests/ring_figures/ring_figures_tb.sv > $(REPORTS)/ring_figures.log 2>&1 || { tail $(REPORTS)/ring_figures.log; exit 1; }
+	@grep '^FIGURE' $(REPORTS)/ring_figures.log
 
 # ROUTING CONGESTION
 # Usage against capacity of every gcell in the centre column, from the global route that the route stage keeps,
@@ -532,7 +462,7 @@ VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
 
 .PHONY: views
-views: $(VIEWS)/acq/views.done $(VIEWS)/acq_eco/views.done $(VIEWS)/acq_meco/views.done
+views: $(VIEWS)/acq/views.done $(VIEWS)/acq_eco/views.done
 
 # level_views: level, results folder, slow Liberty files, spares used
 define level_views
@@ -558,12 +488,11 @@ endef
 
 $(eval $(call level_views,acq,$(RESULTS),$(SYNTH_LIBS) $(MACRO_LIBS)))
 $(eval $(call level_views,acq_eco,$(ECO_RESULTS),$(KIT_SLOW_LIBS)))
-$(eval $(call level_views,acq_meco,$(MECO_RESULTS),$(KIT_SLOW_LIBS),$(MECO_SPARES)))
 
 # ECO CHECK
 # The ECO level holds no banned cell of the updated kit, and its macros and spare cells stand as in the frozen
 # level. ECO_FAULT=banned, macro or spare plants a fault in memory, and the check must fail.
-# ECO_DB and ECO_START name another level and its start, such as the metal-only fix and its base.
+# ECO_DB and ECO_START name another level and its start.
 ECO_DB ?= $(ECO_RESULTS)/6_final.odb
 ECO_START ?= $(RESULTS)/6_final.def
 
@@ -576,28 +505,15 @@ eco-check: $(KIT)/banned.txt
 	  > $(CHECKS)/eco.log 2>&1; status=$$?; grep -v '^\[INFO\|generated-by' $(CHECKS)/eco.log; exit $$status
 
 # SIGN-OFF
-# The three levels from a clean checkout: the frozen layout, the kit-update ECO on it, and the metal-only fix on
-# release 1.2's kit-update level. Then the sign-off command with its release bars and the project's own checks on
-# each. Everything runs, and the target fails if anything failed.
-MECO_CHECKS := CHECK_DB=$(MECO_RESULTS)/6_final.odb CHECKS=$(CURDIR)/build/checks/meco SPARES_USED="$(MECO_SPARES)" \
-  UTIL_DB=$(MECO_BASE)/build/flow/orfs/results/asap7/$(DESIGN)/base/3_place.odb \
-  SYNTH_NETLIST=$(MECO_BASE)/build/flow/synth/$(DESIGN).v ECO_DB=$(MECO_RESULTS)/6_final.odb ECO_START=$(MECO_BASE_RESULTS)/6_final.def
-
-# The frozen layout and its ECO are built while the fix level's base is rebuilt on other cores. The frozen and
-# the kit-update levels are then signed off side by side, each with SIGNOFF_JOBS jobs, and the fix level next,
-# while the first two levels' own checks run: three sign-off runs at once ran out of the machine's 47 GB. Each
-# report is printed when its run ends.
+# Both levels from a clean checkout: the frozen layout and the kit-update ECO on it, then the sign-off command with
+# its release bars on each, side by side, and the project's own checks. Everything runs, and the target fails if
+# anything failed. Each report is printed when its run ends.
 SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff
 signoff:
-	@mkdir -p build; \
-	$(MAKE) --no-print-directory meco-base > build/meco_base.log 2>&1 & \
-	base=$$!; \
-	$(MAKE) --no-print-directory eco || { kill $$base; exit 1; }; \
-	wait $$base || { cat build/meco_base.log; exit 1; }; \
-	cat build/meco_base.log
-	$(MAKE) --no-print-directory meco views
+	@mkdir -p build
+	$(MAKE) --no-print-directory eco views
 	@status=0; pids=""; \
 	for level in acq acq_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release > build/signoff_$$level.log 2>&1 & \
@@ -605,12 +521,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat build/signoff_acq.log build/signoff_acq_eco.log; \
-	{ $(MAKE) --no-print-directory own-checks; first=$$?; \
-	  $(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
-	    CHECKS=$(CURDIR)/build/checks/eco && test $$first -eq 0; } > build/own_checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run signoff/acq_meco.toml -j $(SIGNOFF_JOBS) --release || status=1; \
-	wait $$checks || status=1; \
-	cat build/own_checks.log; \
-	$(MAKE) --no-print-directory own-checks eco-check meco-report $(MECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks eco-check CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  CHECKS=$(CURDIR)/build/checks/eco || status=1; \
 	exit $$status
