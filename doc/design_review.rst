@@ -452,7 +452,9 @@ a check and the rest in the documents.
      - none needed (text)
 
 Release 1.3 fixes DR-23 in the RTL and in metal only on release 1.2's
-kit-update level (*Plan*, Metal-only fix). That section and Spare cells went to
+kit-update level (*Plan*, Metal-only fix). The metal-only level ``acq_meco``
+and its make targets belong to that release and run at its commit
+``e6142f8``, not in the current build. That section and Spare cells went to
 one reviewer who had no part in them, with the requirements and eight cases: a
 readout as the first command after a core reset, a core reset in mid-snapshot
 and then a readout, a readout that meets a snapshot's end, a ``STATUS`` read
@@ -481,9 +483,10 @@ the documents.
        and left out the NOR2 and both NAND2 that it uses, so the fix level's
        spare report would fail and the record would list the wrong cells
      - medium
-     - The list names the seven spares of the patch. The patch step stops
-       unless its spares are those of the list, and the spare report fails on
-       a spare named as used that is still on its ties with an open output
+     - At commit ``e6142f8`` the Makefile's list names the seven spares of
+       the patch. The patch step stops unless its spares are those of the
+       list, and the spare report fails on a spare named as used that is
+       still on its ties with an open output
      - ``make spare-report`` with the earlier list fails (run MF1)
    * - DR-41
      - The plan promised a map that pairs the used flop with the RTL register
@@ -510,9 +513,10 @@ the documents.
      - The requirements keep an ECO's RTL change as a patch that make applies
        to a copy, but the fix level took the edited RTL of the respin
      - medium
-     - The fix's RTL change is ``eco/map_readout.patch``. Make applies it to a
-       copy of the base's RTL and synthesizes that copy as the fix level's
-       reference, and the respin's RTL is the same change made in ``rtl/``
+     - The fix's RTL change is ``eco/map_readout.patch``. At commit
+       ``e6142f8`` make applies it to a copy of the base's RTL and synthesizes
+       that copy as the fix level's reference, and the respin's RTL is the
+       same change made in ``rtl/``
      - ``make meco``, ``equiv`` at ``acq_meco`` (run MF1)
    * - DR-44
      - The patch step called a command that only the installed router has, so

@@ -75,25 +75,32 @@ block's M9 pins needs its own share on top.
 Views
 -----
 
-Release 1.3 hands over the views that ``make views`` builds from commit
-``e6142f8`` for three levels: the frozen level ``acq`` and the kit-update ECO
-``acq_eco``, both built again from the fixed RTL as the next full-mask
-revision, and ``acq_meco``, the metal-only fix of the map readout (DR-23) on
-release 1.2's ``acq_eco``, all three signed off in release run R5. Those of
-releases 1.2, 1.1 and 1.0 are built the same way from commits ``447b6e7`` (run
-R3), ``6908dcc`` (run R2) and ``f5aa0e0`` (run R1). The target first builds the
-final database of a level where needed (``make final``, ``make eco`` or ``make
-meco``), then writes that level's views into ``build/views/acq``,
-``build/views/acq_eco`` or ``build/views/acq_meco``. For a chip that keeps
-release 1.2's base layers, ``acq_meco`` is the level to integrate, and for a
-new full-mask set it is ``acq_eco``.
+Release 1.4 hands over the views that ``make views`` builds for two levels:
+the frozen level ``acq`` and the kit-update ECO ``acq_eco``, both built again
+from the repaired RTL as the next full-mask revision. The target first builds
+the final database of a level where needed (``make final`` or ``make eco``),
+then writes that level's views into ``build/views/acq`` or
+``build/views/acq_eco``. For a new full-mask set ``acq_eco`` is the level to
+integrate. The views of earlier releases are built the same way from their
+commits: release 1.3 from ``e6142f8`` (run R5), 1.2 from ``447b6e7`` (run R3),
+1.1 from ``6908dcc`` (run R2) and 1.0 from ``f5aa0e0`` (run R1).
+
+``acq_meco``, the metal-only fix of the map readout (DR-23) on release 1.2's
+``acq_eco``, belongs to release 1.3 and is not part of the current build. Its
+views come from ``make views`` at commit ``e6142f8``, where it was signed off
+in release run R5. It is the level to integrate in a chip that keeps release
+1.2's base layers. Its ring node is release 1.2's, so the two faults in the
+node's crossings that release 1.4 repairs remain in it.
 
 ``acq_meco`` changes only metal. It uses seven spare cells of cluster
 ``mouth1e`` (a scan flop and six gates), cuts two connections of the base and
 routes the 20 nets that it touched again, and the router moved three
-neighbouring nets. Only M1 to M4 and V1 to V3 change. Its scan chain 6 holds
-one flop more and no longer inverts, so the test patterns of release 1.2 must
-be generated again for it.
+neighbouring nets. Only M1 to M4 and V1 to V3 change, and the sign-off's
+``frozen`` check holds every shape on M5 to M9 and V4 to V8 to the base. Its
+spare list shows the seven spares as used, and ``mouth1e``'s second flop must
+stay free (*plan*, Metal-only fix). Its scan chain 6 holds one flop more and no
+longer inverts, so the test patterns of release 1.2 must be generated again
+for it.
 
 A check is named by the sign-off command's group as its report gives it, or by
 the make target of one of our own checks.
@@ -125,11 +132,6 @@ the make target of one of our own checks.
        ``make eco-check`` hold its database to the frozen level's outline,
        pins, clock trees and macros.
      - As at ``acq``.
-   * - GDS
-     - ``acq_meco``
-     - ``make views`` copies the GDS of ``make meco`` to ``build/views/acq_meco/acq_top.gds``.
-     - ``drc`` and ``lvs``, on the GDS that is copied. ``frozen`` holds its database to the bases cells, fill, places, outline, pins and pin order, and to the bases shapes on M5 to M9 and V4 to V8.
-     - The metal-fix revision of ``acq_eco`` as taped out in release 1.2. Only M1 to M4 and V1 to V3 differ from that base.
    * - abstract LEF
      - ``acq``
      - ``make views`` writes ``build/views/acq/acq_top.lef`` from the final
@@ -145,11 +147,6 @@ the make target of one of our own checks.
      - nothing
      - The ECO keeps the outline and pins, and in R3 the file is identical to
        that of ``acq``.
-   * - abstract LEF
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - Liberty, SS
      - ``acq``
      - ``make views`` writes ``build/views/acq/acq_top_SS.lib`` in a session of
@@ -177,33 +174,18 @@ the make target of one of our own checks.
        session of its own.
      - nothing
      - As at ``acq``, from the updated kit's cell libraries and the ECO's SPEF.
-   * - Liberty, SS
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - Liberty, TT
      - ``acq_eco``
      - ``make views`` writes ``build/views/acq_eco/acq_top_TT.lib`` in a
        session of its own.
      - nothing
      - As at ``acq``, from the updated kit's cell libraries and the ECO's SPEF.
-   * - Liberty, TT
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - Liberty, FF
      - ``acq_eco``
      - ``make views`` writes ``build/views/acq_eco/acq_top_FF.lib`` in a
        session of its own.
      - nothing
      - As at ``acq``, from the updated kit's cell libraries and the ECO's SPEF.
-   * - Liberty, FF
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - netlist
      - ``acq``
      - ``make views`` writes ``build/views/acq/acq_top.v`` from the final
@@ -223,11 +205,6 @@ the make target of one of our own checks.
        check the netlist of the same database, and ``make scan-check``,
        ``make reset-check`` and ``make eco-check`` check that database.
      - As at ``acq``, with the updated kit's cells.
-   * - netlist
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - SPEF
      - ``acq``
      - ``make views`` copies the SPEF of ``make final`` to
@@ -244,11 +221,6 @@ the make target of one of our own checks.
      - nothing
      - As at ``acq``, extracted with the updated kit's rules, which raise the
        wire capacitance.
-   * - SPEF
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - SDC
      - ``acq``
      - ``make views`` copies the SDC of ``make final`` to
@@ -269,11 +241,6 @@ the make target of one of our own checks.
      - nothing
      - The same file as at ``acq``, because the ECO changes no constraint and
        keeps the instances that it names.
-   * - SDC
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - north pin order
      - ``acq``
      - ``make views`` writes ``build/views/acq/pin_order_north.txt`` from the
@@ -289,11 +256,6 @@ the make target of one of our own checks.
      - ``rebuilt`` compares it with the same committed file, and ``frozen``
        checks that the ECO kept the pin order.
      - As at ``acq``.
-   * - north pin order
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - south pin order
      - ``acq``
      - ``make views`` writes ``build/views/acq/pin_order_south.txt`` from the
@@ -308,11 +270,6 @@ the make target of one of our own checks.
      - ``rebuilt`` compares it with the same committed file, and ``frozen``
        checks that the ECO kept the pin order.
      - As at ``acq``.
-   * - south pin order
-     - ``acq_meco``
-     - ``make views`` writes it for ``acq_meco`` from the fix level's final database, as for ``acq_eco``.
-     - As at ``acq_eco``.
-     - As at ``acq_eco``.
    * - spare list
      - ``acq``
      - ``make views`` writes ``build/views/acq/spares.txt`` from the final
@@ -329,15 +286,6 @@ the make target of one of our own checks.
        ECO kept every spare's cell, place and orientation.
      - The list to start a metal-only fix from, since the fix is made on this
        level. Every spare is free in this release.
-
-   * - spare list
-     - ``acq_meco``
-     - ``make views`` writes ``build/views/acq_meco/spares.txt`` from the fix
-       level's final database.
-     - ``make spare-report`` with the used spares named, and ``make
-       eco-check`` against the base.
-     - Seven spares of ``mouth1e`` are used, among them its first flop. Its
-       second flop must stay free (*plan*, Metal-only fix).
 
 Each Liberty model is written in a session with that corner's libraries alone,
 from the level's SDC without the ports' driving cells, with propagated clocks

@@ -131,6 +131,11 @@ a flop's setup time of an edge), and the capture takes 20,460 valid samples from
 there. Samples before it are dropped, however many the front end has sent, so a
 front end that starts once ``STATUS.capture_busy`` reads 1 loses none.
 
+After the last sample ``fe_clk`` must give four more rising edges, or five when
+the end of the capture reaches the front-end side within a flop's setup time of
+the second. ``capture_valid`` rises after the first of them and
+``capture_busy`` falls after the last.
+
 .. list-table::
    :header-rows: 1
 
@@ -200,7 +205,8 @@ passed on unchanged.
 The node acts only on a whole frame. A write takes effect in the cycle after the
 frame bit falls, and only if the frame was exactly eight bytes long. A frame of
 any other length that carries this node's address does nothing and sets
-``ERROR.bad_frame`` (and no other error bit). A frame that is addressed
+``ERROR.bad_frame`` (and no other error bit). Its bytes 3 to 7 are undefined
+at ``ring_out_data``, and the others pass unchanged. A frame that is addressed
 elsewhere is not checked. After its own reset the node decodes nothing until it
 has seen the frame bit low, so a frame cut by the reset is not decoded. Its
 remaining bytes are still forwarded, and reach the next node short, which drops
@@ -240,8 +246,9 @@ command handshake is pending or that a descriptor access is pending.
      - ``CONTROL``
      - W
      - when busy
-     - command: 1 capture, 2 snapshot, 4 map readout. Any other value does
-       nothing and sets ``ERROR.bad_command``. Reads return 0
+     - bits 31:0: command, 1 capture, 2 snapshot, 4 map readout. Any other
+       value, also one with a higher bit set, does nothing and sets
+       ``ERROR.bad_command``. Reads return 0
    * - 0x02
      - ``STATUS``
      - R
@@ -256,7 +263,7 @@ command handshake is pending or that a descriptor access is pending.
    * - 0x04
      - ``PLAN``
      - RW
-     - write, while a command is pending
+     - write, while a ``CONTROL`` handshake is pending
      - bits 3:0 satellites minus one (``NSAT`` 1 to 16), bits 5:4 log2 of bins
        per satellite (``BINS`` 1, 2, 4, 8), bits 11:8 ``MAG_SHIFT``, bits 23:16
        ``THRESH_K`` in eighths
@@ -264,17 +271,18 @@ command handshake is pending or that a descriptor access is pending.
      - ``BIN_STEP``
      - RW
      - as ``PLAN``
-     - bits 15:0: Doppler bin spacing in carrier NCO units
+     - bits 15:0: Doppler bin spacing in carrier NCO units, unsigned
    * - 0x06
      - ``TS_TIME``
      - RW
      - as ``PLAN``
-     - bits 15:0 ``T0`` (signed, ms), bits 27:16 ``DT`` (ms)
+     - bits 15:0 ``T0`` (signed, ms), bits 27:16 ``DT`` (unsigned, ms)
    * - 0x07
      - ``TS_OFFSET``
      - RW
      - as ``PLAN``
-     - bits 14:0 ``B0`` (delay units), bits 26:15 ``DB`` (delay units)
+     - bits 14:0 ``B0`` (delay units), bits 26:15 ``DB`` (unsigned, delay
+       units)
    * - 0x08
      - ``TS_GRID``
      - RW
@@ -300,23 +308,32 @@ command handshake is pending or that a descriptor access is pending.
      - ``DESC_CMD``
      - W
      - when busy
-     - 1 write ``DESC_DATA`` to ``DESC_ADDR``, 2 read ``DESC_ADDR``. Any other
-       value does nothing and sets ``ERROR.bad_command``. Reads return 0
+     - bits 31:0: 1 write ``DESC_DATA`` to ``DESC_ADDR``, 2 read
+       ``DESC_ADDR``. Any other value, also one with a higher bit set, does
+       nothing and sets ``ERROR.bad_command``. Reads return 0
    * - 0x13
      - ``DESC_STATUS``
      - R
      - never
-     - bit 0 pending, bit 1 last access done, bit 2 last access aborted
+     - bit 0 pending, bit 1 last access done, bit 2 last access aborted. Done
+       and aborted clear when an access starts. Done can be set up to four
+       ``ring_clk`` cycles before pending clears
 
 Unused bits read as 0 and are ignored on writes. A read or write of an address
 that is not in the table returns 0, does nothing, and sets status bit 2 and
 ``ERROR.unknown``. Register fields without a reset value below reset to 0 with
 the ring domain.
 
-``STATUS`` holds the core's state, passed to the ring domain through
-synchronizers, so it lags the core by up to four ``ring_clk`` cycles. In the
-same way the node sees the end of a core reset up to four ``ring_clk`` cycles
-after ``core_rst_n`` rises, and refuses busy accesses until then.
+``STATUS`` holds the core's state. The core copies the whole byte in one
+cycle and the node takes the copy over a request and acknowledge, so a read
+shows a state that the core had, up to seven ``ring_clk`` cycles old.
+
+The node sees the assertion of a core reset up to three ``ring_clk`` cycles
+after ``core_rst_n`` falls, and its end up to four cycles after ``core_rst_n``
+rises. It refuses busy accesses in between. The core holds its reset state until
+the node has seen it, so no reset is missed, however short. The end of a reset
+shorter than two ``ring_clk`` cycles is seen up to six cycles after
+``core_rst_n`` fell.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +353,9 @@ after ``core_rst_n`` rises, and refuses busy accesses until then.
      - a snapshot is being processed
    * - 3
      - ``snapshot_done``
-     - the last snapshot command has finished, its last result beat accepted
+     - the last snapshot command has finished, that is the result merge has
+       taken its last beat (see `Commands`_). Cleared by the next snapshot
+       command
    * - 4
      - ``readout_busy``
      - a map readout is running
@@ -360,12 +379,22 @@ A ``CONTROL`` write passes the command, with the configuration registers
 ``PLAN`` to ``TS_LIMIT``, to the core through a four-phase handshake. The core
 samples the configuration once, when it takes the command, so a configuration
 write takes effect at the next command. Configuration writes and commands are
-refused until the handshake has ended (about six ``ring_clk`` cycles).
+refused until the handshake has ended, which at the rated clocks is six
+``ring_clk`` cycles after the write takes effect.
+
+A core reset drops a command that the core has not taken yet, so the core is
+idle after every reset. A ``CONTROL`` write whose frame ends just as the node
+sees the reset is either dropped in the same way, or held and passed to the core
+once the node sees the reset end.
 
 The core accepts a command only while it is idle (no capture, snapshot or
 readout running). A command that arrives while the core is busy is dropped, and
 ``STATUS.command_rejected`` is set. So a snapshot command during a capture is
 rejected, and the capture goes on.
+
+The core is idle once the result merge has taken the last beat of a snapshot or
+readout. Up to two beats can then still wait at ``res_*``, and the packets of a
+command taken meanwhile follow them.
 
 - Capture: the core clears ``capture_valid`` and ``capture_error`` and captures
   the next 20,460 samples.
@@ -426,10 +455,17 @@ that the RAM holds when it reads, so a slot written during a snapshot is used
 from the next pass that prefetches it. That order is free: firmware that needs a
 known descriptor writes it while the core is idle.
 
-An access is aborted when the core enters reset while it is pending. It then
-ends without effect on ``DESC_DATA``, ``DESC_STATUS.aborted`` is set and
-``ERROR.desc_aborted`` is set. A write that the core had done before its reset
-stays in the RAM.
+A core reset ends every pending access one of two ways:
+
+- An access that the core had done before its reset ends done, with its effect
+  (the word in the RAM, or the word read into ``DESC_DATA``), also when the node
+  sees the reset first.
+- Any other access is aborted when the node sees the end of the reset. It ends
+  without effect, and ``DESC_STATUS.aborted`` and ``ERROR.desc_aborted`` are
+  set.
+
+A ``DESC_CMD`` write whose frame ends just as the node sees the reset may
+instead be held and served once the node sees the reset end.
 
 Descriptor slot
 ---------------
@@ -525,7 +561,8 @@ count and dropped.
 
 A snapshot streams one satellite packet for each satellite, in slot order from
 slot 0 to ``NSAT - 1``, then one time search packet, whose last beat is the last
-of the snapshot.
+of the snapshot. In the payload beats of these two packets, bits that are not
+listed below are 0.
 
 Satellite packet (type 0x01, two payload beats):
 
@@ -739,20 +776,24 @@ other two running.
        packing. A capture that was running aborts: the core sets
        ``capture_error`` and leaves ``capture_valid`` low, and a snapshot of
        that capture is streamed with the invalid flag. Samples are ignored until
-       the next capture command.
+       the next capture command. A capture command while the front end is in
+       reset ends at once with ``capture_error`` set.
    * - ``core_rst_n``
      - All processing, capture and streaming stop. ``res_tvalid`` is low from
        the assertion on, also while ``core_clk`` is stopped. The sequence
-       number, ``capture_valid`` and the sticky bits clear, and a map readout
+       number, ``capture_valid``, ``snapshot_done`` and the sticky bits clear,
+       and a map readout
        is rejected until the next snapshot command. The ring node
-       refuses busy accesses and aborts a pending descriptor access.
-       RAM contents are kept.
+       refuses busy accesses, drops a command that the core has not taken and
+       aborts a descriptor access that the core has not done (see
+       `Descriptor access`_). RAM contents are kept.
    * - ``ring_rst_n``
      - The ring node stops forwarding and decoding, ``ring_out_frame`` is low
        from the second ``ring_clk`` edge on,
        its registers return to their reset values and a pending command or
        descriptor access is dropped. A capture or snapshot that the core is
-       running goes on.
+       running goes on. ``ring_out_data`` is undefined while the reset holds
+       ``ring_out_frame`` low.
 
 No port accepts a transfer while the logic behind it is in reset: samples are
 ignored while the front end or the core is in reset, ``res_tvalid`` is low while

@@ -64,8 +64,8 @@ Units
    * - ``acq_ring_node``
      - 1
      - ring_clk, core_clk
-     - ring frames and registers, command and descriptor handshakes to core_clk,
-       status synchronizers
+     - ring frames and registers, command, descriptor and ``STATUS``
+       handshakes to core_clk, core reset handshake
    * - ``acq_results``
      - 1
      - core_clk
@@ -117,7 +117,9 @@ use the synchronized reset synchronously. Datapath registers have no reset and
 are cleared by the sequencer where it matters. Port-facing handshake outputs
 (``res_tvalid``, and the request and acknowledge of each crossing) are ANDed
 with the synchronized reset, so they drop at the assertion even with the clock
-stopped. The DMA's receiver is reset with the core, and a crossing's receiver is
+stopped. The descriptor acknowledge is the exception: it outlives a core reset
+until the request falls, so that an access which the core has done is reported
+done. The DMA's receiver is reset with the core, and a crossing's receiver is
 a synchronizer, so neither sees the asynchronous edge as data.
 
 ``ring_out_frame`` is the exception. The next node samples it on ``ring_clk``
@@ -135,8 +137,21 @@ before that are dropped.
 Each domain's reset state reaches the other two through ``acq_sync``:
 
 - The fe reset state reaches the core (``acq_capture``), which aborts a capture.
-- The core reset state reaches the fe side (capture stops) and the ring side
-  (the node refuses busy accesses and aborts its handshakes).
+- The core reset state reaches the fe side (capture stops) and the ring side,
+  where the node refuses busy accesses while it sees the core in reset.
+- Every core reset also reaches the ring side through a four-phase handshake of
+  its own. The reset sets a flag in the core domain, which raises
+  ``core_down_q`` once the ring side's echo of the last one has fallen.
+  ``core_down_q`` falls when the echo has risen, the core is out of reset and no
+  descriptor answer is outstanding, so the ring side sees every reset, however
+  short.
+- The core side takes a request only after it has seen it low once
+  ``core_down_q`` has fallen, and the ring side closes its open handshakes when
+  it sees ``core_down_q`` fall: it drops a command and aborts a descriptor access that
+  has not been answered. A request that the ring side starts while it sees
+  ``core_down_q`` high is held until then. Both sides therefore agree on the
+  outcome of every request. The capture word's core side takes a request only
+  after it has seen it low since its reset, in the same way.
 - The ring reset state needs no crossing: the ring side's request lines drop
   with its reset, and the core side then ends its half of the handshake.
 
@@ -172,8 +187,13 @@ Crossings
      - held by the core side until the request drops
    * - core_clk
      - ring_clk
-     - ``STATUS`` bits, core in reset
-     - synchronizers
+     - ``STATUS`` byte
+     - copied in one core cycle when the ring side's request toggle is seen,
+       taken by the ring side on the acknowledge toggle
+   * - core_clk
+     - ring_clk
+     - core in reset (level), core reset seen (``core_down_q``)
+     - synchronizers, and a four-phase echo for ``core_down_q``
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 1.0 ns, and the registers of each crossing are placed next to each other.
@@ -411,8 +431,16 @@ also hold the netlist at 50%.
 
 For release 1.3 the freeze was lifted for the fix of DR-23 alone, which adds
 ``map_armed_q`` and its gates to the pass sequencer (*Metal-only fix*). The
-same change, kept as a patch against release 1.2, is the fix level's RTL. The
-freeze is renewed with release run R5 at the release commit ``e6142f8``.
+same change, kept as a patch against release 1.2, was the RTL of that
+release's fix level ``acq_meco``. The freeze was renewed with release run R5 at
+the release commit ``e6142f8``.
+
+For release 1.4 the freeze was lifted for the repair of the ring node's
+crossings (*Clocks and resets*): the outcome of a handshake met by a short core
+reset, and ``STATUS`` passed as one word. The capture word's core side gained
+the same rule for a request left high across a core reset. The design now has
+75,569 synthesized cells, and ``acq`` and ``acq_eco`` are laid out again in the
+kept outline.
 
 Cells and area
 --------------
@@ -793,7 +821,7 @@ to a flop of the same clock, so that no new change of clock arises inside the
 chain, and the 12 chains of 1,345 or 1,346 flops stay within 5%. The flop
 inverts like every other stage, and the scan check reads each chain's length
 and inversion from the fixed netlist. The used spares are then named in
-``SPARES_USED``. The fix level's equivalence pairs each used flop with the
+``SPARES_USED``. A fix level's equivalence pairs each used flop with the
 patched RTL's register by function, its inverted polarity included, with no
 map (run M1).
 
@@ -805,7 +833,7 @@ check its paths' slack before it is chosen. Paths with less slack than the
 detour, such as the tap accumulate loop (1.8 ps at placement), cannot take a
 spare gate.
 
-The sign-off configuration of the fix level keeps ``base_layers`` in its
+The sign-off configuration of a fix level keeps ``base_layers`` in its
 ``[frozen]`` table, which holds every cell, fill included, to its place in the
 base, and names the layers whose shapes must not change. That is the check that
 a fix changed metal only.
@@ -813,15 +841,19 @@ a fix changed metal only.
 Metal-only fix
 --------------
 
-Release 1.3 fixes the map readout after a core reset (DR-23) twice: in the RTL,
-from which ``acq`` and ``acq_eco`` are built again as the next full-mask
+Release 1.3 fixed the map readout after a core reset (DR-23) twice: in the
+RTL, from which ``acq`` and ``acq_eco`` were built again as the next full-mask
 revision, and in metal only on the routed ``acq_eco`` of release 1.2, which is
 the base that a product would have taped out. That second level is
-``acq_meco``. Its flow rebuilds the base from the files of release 1.2's commit
-in ``build/meco-base`` and stops unless the base's final DEF and GDS have the
-checksums of that release's record. A scripted step (``flow/meco.tcl``) then
-changes the routed base database, and the stock flow's last steps write the
-fix level's final database, DEF, GDS and views.
+``acq_meco``. It belongs to release 1.3 and is not part of the current build.
+It is built and signed off at commit ``e6142f8`` (release run R5). At that
+commit ``make signoff`` builds and signs it off with the other two levels, and
+``make meco-base meco meco-report`` builds it alone. ``make meco-base``
+rebuilds the base from the files of release 1.2's commit in
+``build/meco-base`` and stops unless the base's final DEF and GDS have the
+checksums of that release's record. ``make meco`` then changes the routed base
+database with a scripted step (``flow/meco.tcl``), and the stock flow's last
+steps write the fix level's final database, DEF, GDS and views.
 
 RTL change
 ~~~~~~~~~~
@@ -936,7 +968,8 @@ node's command registers and the pass sequencer's state, and end at pass
 sequencer registers, with hundreds of picoseconds to spare, so none of them
 comes near the block's worst path. The step times every net that the patch
 made or extended, with the updated kit at SS for setup and FF for hold, and
-stops on a negative slack. The worst through each leg (``make meco``):
+stops on a negative slack. The worst through each leg (``make meco`` at
+commit ``e6142f8``, run MF1):
 
 .. list-table::
    :header-rows: 1

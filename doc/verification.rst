@@ -77,9 +77,9 @@ Runs
 ----
 
 The testbench may have at most twelve runs, named by their plusargs, all under
-40 seconds together in Verilator. It has twelve: the early readout test runs
-after the core reset test in ``test=core_reset``, and the ring timing test after
-the ring cut test in ``test=ring_cut``. Every run has a watchdog and ends with
+40 seconds together in Verilator. It has twelve: the early readout test and the
+reset sweep run after the core reset test in ``test=core_reset``, and the ring
+timing test after the ring cut test in ``test=ring_cut``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
 ``fe_clk`` so that the 20,460-sample capture takes little time.
 
@@ -152,6 +152,17 @@ the ring cut test in ``test=ring_cut``. Every run has a watchdog and ends with
        refuses. Between them ``small`` and its readout bit for bit, and a
        snapshot without a valid capture, whose readout streams with the
        invalid flag
+   * - reset sweep, in the run of ``test=core_reset``
+     - core resets of 1, 2, 5, 12, 25 and 45 ns at offsets from the edge at
+       which a write takes effect: from 5.5 ns before to 70 ns after a
+       ``CONTROL`` snapshot command in 3.6 ns steps (128 resets), and from
+       25.5 ns before to 67 ns after a ``DESC_CMD`` read and a write in 4.2 ns
+       steps (138 resets each). Probe frames follow back to back, and the first
+       that the node serves must be done: a capture command, which the core
+       must take, or a descriptor read, which must return the word. Then
+       ``STATUS`` exactly, no beat on ``res_*``, ``DESC_STATUS`` done or
+       aborted within a bounded wait, and the word and ``DESC_DATA`` as that
+       outcome says. After every reset the core must be idle
    * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+44``
      - every register and latch starts from a random value with the resets
        released. The ring, front-end and core resets are then applied alone,
@@ -196,6 +207,18 @@ reset synchronizer that releases one edge early (M5's survivor 15) changes no
 port in any run. Its lane is idle at that edge, and the one edge that its
 flops miss loads none that is used before the lane next starts, so only the
 gate check sees it.
+
+The reset sweep fails on the RTL of release 1.3 at 34 command points, where the
+core runs the command again after the reset, and at 26 write points, which
+report an abort with the word written. Its read points cannot fail there,
+because that RTL loaded ``DESC_DATA`` only on the acknowledge. They cover the
+read path of the repaired node.
+
+``STATUS`` crosses as one word, which the sign-off configuration declares as a
+qualified crossing. The bit-by-bit synchronizers of release 1.3 fail that check
+with eight unlisted crossings (run H1). ``make ring-figures`` runs the ring node
+alone and prints the figures that *Interface specification*, Register map,
+gives for the node's handshakes.
 
 Coverage of the design review
 -----------------------------
@@ -294,16 +317,17 @@ is written as a wrapper around its RVT model (``scripts/vt_cells.py``).
        faults planted in memory (``SPARE_FAULT``): an open spare input
        (``untied``), a free spare's output on a net (``connected``), a spare
        removed (``mix``) and the flops of lane 0's clusters moved 300 um east
-       (``distance``); at the fix level, a list of used spares that names a
-       spare still on its ties and leaves used ones out, and a list that takes
-       ``mouth1e``'s second flop, which leaves cells 52.7 um from a free flop
-       (run MF1)
-   * - the fix level uses only its listed spares, keeps its paths' slack and
-       routes only on M1 to M4
-     - ``make meco``: stops unless the spares that the patch takes are those
-       of ``MECO_SPARES``, and on a negative slack through the patch;
-       ``make meco-report``: the spares used, nets rerouted and layers
-       changed, from the base's DEF and the fix's
+       (``distance``); at release 1.3's fix level, a list of used spares that
+       names a spare still on its ties and leaves used ones out, and a list
+       that takes ``mouth1e``'s second flop, which leaves cells 52.7 um from a
+       free flop (run MF1)
+   * - release 1.3's fix level ``acq_meco`` uses only its listed spares, keeps
+       its paths' slack and routes only on M1 to M4
+     - These targets run at commit ``e6142f8`` and are not part of the
+       current build. ``make meco`` stops unless the spares that the patch
+       takes are those of ``MECO_SPARES``, and on a negative slack through the
+       patch. ``make meco-report`` lists the spares used, nets rerouted and
+       layers changed, from the base's DEF and the fix's
      - the Makefile's first list, which named an AO21 and left out three
        gates, and the base's constraints with a 700 ps ``core_clk``, on which
        three paths through the patch fail (run MF1). The layer rule rests on
