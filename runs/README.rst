@@ -439,6 +439,21 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,516
      - 13,376 / 13,791 / 13,626
      - `r5_release.rst`_
+   * - H1
+     - working tree on ``0eacbb6`` with the changes of ``5f137fa`` to
+       ``bb49ece``
+     - 24
+     - the ring node's crossings repaired; reset sweep and crossing check on
+       release 1.3's RTL and the repaired one; ``make final eco`` and
+       sign-off groups of both levels
+     - +53.9 / +21.3
+     - 0
+     - +13.2 / +17.4
+     - 0 (10 edges over the derated capacity at ``acq``)
+     - 0
+     - 75,569
+     - 13,347 / 13,592
+     - `h1_reset_handshake.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -471,3 +486,4 @@ free tracks is not overflow.
 .. _mf1_metal_fix.rst: mf1_metal_fix.rst
 .. _r4_release.rst: r4_release.rst
 .. _r5_release.rst: r5_release.rst
+.. _h1_reset_handshake.rst: h1_reset_handshake.rst
