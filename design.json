@@ -55,8 +55,8 @@
       "+test=commands",
       "+test=capture_start",
       "+test=ring_cut",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+44",
-      "+test=cold_start +verilator+rand+reset+2 +verilator+seed+1012"
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cold_start +verilator+rand+reset+2 +verilator+seed+96"
     ]
   },
   "spec": "doc/interface.rst",
