@@ -145,7 +145,7 @@ the make target of one of our own checks.
      - ``make views`` writes ``build/views/acq_eco/acq_top.lef`` from the ECO's
        final database, in the SS session.
      - nothing
-     - The ECO keeps the outline and pins, and in R3 the file is identical to
+     - The ECO keeps the outline and pins, and in R6 the file is identical to
        that of ``acq``.
    * - Liberty, SS
      - ``acq``
