@@ -440,7 +440,8 @@ crossings (*Clocks and resets*): the outcome of a handshake met by a short core
 reset, and ``STATUS`` passed as one word. The capture word's core side gained
 the same rule for a request left high across a core reset. The design now has
 75,569 synthesized cells, and ``acq`` and ``acq_eco`` are laid out again in the
-kept outline.
+kept outline. The freeze is renewed with release run R7 at the release commit
+``71dace5``.
 
 Cells and area
 --------------

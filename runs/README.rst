@@ -468,6 +468,19 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,569
      - 13,347 / 13,592
      - `r6_release.rst`_
+   * - R7
+     - ``71dace5``
+     - 24
+     - release 1.4: ``make signoff --release`` on a clean clone, two levels;
+       both passed, with every own check
+     - +53.9 / +21.3
+     - 0
+     - +13.2 / +17.4
+     - 0 (10 edges over the derated capacity at ``acq``)
+     - 0
+     - 75,569
+     - 13,347 / 13,592
+     - `r7_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -502,3 +515,4 @@ free tracks is not overflow.
 .. _r5_release.rst: r5_release.rst
 .. _h1_reset_handshake.rst: h1_reset_handshake.rst
 .. _r6_release.rst: r6_release.rst
+.. _r7_release.rst: r7_release.rst
