@@ -154,8 +154,8 @@ module acq_pass_seq #(
   end
 
   assign cap_start = cap_start_q;
-  // Each status bit leaves from a flop of its own, since the ring domain
-  // synchronizes them bit by bit and a gated term could glitch there.
+  // The status byte leaves from flops of its own, so the ring node's copy,
+  // taken on one core_clk edge, shows the state of one cycle.
   logic [7:0] status_q;
 
   always_ff @(posedge clk) begin

@@ -74,12 +74,26 @@ module acq_ring_node #(
   logic       status_ack_q;
   logic       status_ack_sync;
   logic [7:0] status_hold_q;
+  logic       ring_down_q;
+  logic       ring_down_out;
+  logic       ring_down_sync;
+  logic       ring_seen_q;
+  logic       ring_echo_q;
+  logic       ring_echo_out;
+  logic       ring_echo_sync;
+  logic       status_open1_q;
+  logic       status_open_q;
+  logic       status_copy;
+  logic       status_fresh_q;
+  logic       status_told_q;
 
   assign cmd_req_out = cmd_req_q & ring_rst_n;
   assign desc_req_out = desc_req_q & ring_rst_n;
   assign cmd_ack_out = cmd_ack_q & core_rst_n;
   assign down_seen_out = down_sync & ring_rst_n;
   assign down_seen_in = down_seen_out & core_rst_n;
+  assign ring_down_out = ring_down_q | !ring_rst_n;
+  assign ring_echo_out = ring_echo_q & core_rst_n;
 
   acq_sync u_cmd_req_sync (.clk(core_clk), .d(cmd_req_out), .q(cmd_req_sync));
   acq_sync u_desc_req_sync (.clk(core_clk), .d(desc_req_out), .q(desc_req_sync));
@@ -90,6 +104,8 @@ module acq_ring_node #(
   acq_sync u_down_seen_sync (.clk(core_clk), .d(down_seen_in), .q(down_seen_sync));
   acq_sync u_status_req_sync (.clk(core_clk), .d(status_req_q), .q(status_req_sync));
   acq_sync u_status_ack_sync (.clk(ring_clk), .d(status_ack_q), .q(status_ack_sync));
+  acq_sync u_ring_down_sync (.clk(core_clk), .d(ring_down_out), .q(ring_down_sync));
+  acq_sync u_ring_echo_sync (.clk(ring_clk), .d(ring_echo_out), .q(ring_echo_sync));
 
   // FORWARDING
   logic [7:0] in_data_q;
@@ -201,11 +217,13 @@ module acq_ring_node #(
   logic desc_busy;
   logic down_q;
   logic down_end;
+  logic core_reset_q;
+  logic status_valid_q;
 
   assign down_end = down_q & !down_sync;
   assign cmd_busy = cmd_pending_q & !(down_end & !cmd_held_q);
   assign desc_busy = desc_pending_q & !(down_end & !desc_held_q);
-  assign busy = !core_ok_sync | down_sync | cmd_busy | desc_busy;
+  assign busy = !core_ok_sync | (core_reset_q & !down_end) | down_sync | cmd_busy | desc_busy;
 
   always_comb begin
     known = 1'b1;
@@ -219,7 +237,8 @@ module acq_ring_node #(
     endcase
   end
 
-  assign refused = (guarded & busy) | (config_reg & access_write_q & cmd_busy);
+  assign refused = (guarded & busy) | ((in_data_q == REG_STATUS) & !status_valid_q) |
+                   (config_reg & access_write_q & cmd_busy);
 
   // REGISTERS
   logic [3:0]  plan_nsat_q;
@@ -240,6 +259,7 @@ module acq_ring_node #(
   logic [4:0]  error_q;
   logic [2:0]  cmd_code_q;
   logic [7:0]  status_word_q;
+  logic        status_take;
 
   assign cfg_plan = {plan_thresh_q, 4'd0, plan_mag_shift_q, 2'd0, plan_bins_q, plan_nsat_q};
   assign cfg_bin_step = bin_step_q;
@@ -251,7 +271,7 @@ module acq_ring_node #(
   always_comb begin
     case (in_data_q)
       REG_ID: read_value = {16'h4D41, 8'h01, 8'(TAPS)};
-      REG_STATUS: read_value = {24'd0, status_word_q};
+      REG_STATUS: read_value = {24'd0, status_take ? status_hold_q : status_word_q};
       REG_ERROR: read_value = {27'd0, error_q};
       REG_PLAN: read_value = {8'd0, cfg_plan};
       REG_BIN_STEP: read_value = {16'd0, bin_step_q};
@@ -335,11 +355,19 @@ module acq_ring_node #(
   // The core holds core_down_q from each of its resets until it has seen this side take it, so no reset
   // is missed. Handshakes still open when the reset is seen to end are closed here, and requests made
   // while it is seen go out only then, because the core takes no request before it.
+  // core_reset_q holds the reset from the cycle that core_ok_sync shows it until the end is seen, so the
+  // node stays busy even where it sees the reset released before it sees core_down_q.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       down_q <= 1'b0;
+      core_reset_q <= 1'b0;
     end else begin
       down_q <= down_sync;
+      if (!core_ok_sync) begin
+        core_reset_q <= 1'b1;
+      end else if (down_end) begin
+        core_reset_q <= 1'b0;
+      end
     end
   end
 
@@ -426,23 +454,42 @@ module acq_ring_node #(
     end
   end
 
+  // RING RESET, RING SIDE
+  // The ring reset raises ring_down_q, which falls once the core's echo shows that the core has seen it.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_down_q <= 1'b1;
+    end else if (ring_echo_sync) begin
+      ring_down_q <= 1'b0;
+    end
+  end
+
   // STATUS, RING SIDE
   // The core copies its status into status_hold_q when it sees status_req_q change, and answers on
   // status_ack_q. The word is taken only once the answer is seen, so its bits come from one core cycle.
+  // After a ring reset the transfer waits until the core has seen that reset, when no answer can be on
+  // its way, and the first answer then taken is to a request made after the reset. A read in the cycle
+  // of a take returns the word taken.
   logic status_load;
+  logic status_asked_q;
 
-  assign status_load = ring_rst_n & (status_ack_sync == status_req_q);
+  assign status_load = ring_rst_n & !ring_down_q & (status_ack_sync == status_req_q);
+  assign status_take = status_load & status_asked_q;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status_req_q <= 1'b0;
+      status_asked_q <= 1'b0;
+      status_valid_q <= 1'b0;
     end else if (status_load) begin
       status_req_q <= !status_req_q;
+      status_asked_q <= 1'b1;
+      status_valid_q <= status_asked_q;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (status_load) begin
+    if (status_take) begin
       status_word_q <= status_hold_q;
     end
   end
@@ -472,7 +519,8 @@ module acq_ring_node #(
 
   // CORE RESET, CORE SIDE
   // A reset sets down_event_q, which raises core_down_q once the ring side has let the last one fall.
-  // core_down_q falls when the ring side has seen it, with no descriptor answer left outstanding.
+  // core_down_q falls when the ring side has seen it, with no descriptor answer left outstanding, and two
+  // edges after the core has answered a STATUS request with a copy made since the reset.
   // The reset also clears the echo's synchronizer, so core_down_q rises within the reset from any
   // power-up state. An echo still high from the last reset then merges the two.
   logic down_event_q;
@@ -487,7 +535,8 @@ module acq_ring_node #(
   end
 
   always_ff @(posedge core_clk) begin
-    core_down_q <= core_down_q ? !(core_rst_n & !down_event_q & down_seen_sync & !desc_ack_q & !desc_wrote_q)
+    core_down_q <= core_down_q ? !(core_rst_n & !down_event_q & down_seen_sync & !desc_ack_q & !desc_wrote_q &
+                                   status_told_q)
                                : (down_event_q | !core_rst_n) & !down_seen_sync;
   end
 
@@ -606,11 +655,50 @@ module acq_ring_node #(
   assign desc_addr = core_desc_addr_q;
   assign desc_wdata = core_desc_wdata_q;
 
-  // STATUS, CORE SIDE
+  // RING RESET, CORE SIDE
+  // The echo rises two edges after the core has seen ring_down_q, so the acknowledge that it cleared then
+  // reaches the ring side no later than the echo.
   always_ff @(posedge core_clk) begin
-    status_ack_q <= status_req_sync;
-    if (status_req_sync != status_ack_q) begin
+    if (!core_rst_n) begin
+      ring_seen_q <= 1'b0;
+      ring_echo_q <= 1'b0;
+    end else begin
+      ring_seen_q <= ring_down_sync;
+      ring_echo_q <= ring_seen_q & ring_down_sync;
+    end
+  end
+
+  // STATUS, CORE SIDE
+  // The core answers from the third edge after its reset ends, when its status shows the reset, and
+  // not while it sees a ring reset, which clears the acknowledge. status_told_q lets core_down_q fall
+  // two edges after such an answer, so the ring side takes it no later than it sees the reset end.
+  assign status_copy = status_open_q & !ring_down_sync & (status_req_sync != status_ack_q);
+
+  always_ff @(posedge core_clk) begin
+    status_open1_q <= core_rst_n;
+    status_open_q <= status_open1_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ring_down_sync) begin
+      status_ack_q <= 1'b0;
+    end else if (status_open_q) begin
+      status_ack_q <= status_req_sync;
+    end
+    if (status_copy) begin
       status_hold_q <= core_status;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      status_fresh_q <= 1'b0;
+      status_told_q <= 1'b0;
+    end else begin
+      if (status_copy) begin
+        status_fresh_q <= 1'b1;
+      end
+      status_told_q <= status_fresh_q;
     end
   end
 

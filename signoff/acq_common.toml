@@ -81,7 +81,13 @@ reason = "Four-phase handshake that brings every core reset to the ring side: th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.status_req_q", "u_ring_node.status_ack_q"]
-reason = "Request toggle and acknowledge of the STATUS word transfer."
+reason = "Request toggle and acknowledge of the STATUS word transfer. The ring reset returns the request low, and the core holds the acknowledge low while it sees that reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_down_q", "u_ring_node.ring_echo_q"]
+gated_by = ["u_ring_rst.rst_n_q", "u_core_rst.rst_n_q"]
+reason = "Handshake that brings every ring reset to the core's side of the STATUS transfer: the ring side holds its level from the reset until the core's echo returns. The level is forced high by the ring reset, and the echo is forced low by the core reset."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,7 +102,7 @@ reason = "Capture run level to the front end, and its activity and lost-word lev
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.status_hold_q"]
-reason = "STATUS word held in the core domain from the request toggle until its acknowledge is seen; the ring node loads it as a whole on the synchronized acknowledge, so its bits come from one core cycle."
+reason = "STATUS word held in the core domain from the request toggle until its acknowledge is seen; the ring node loads it as a whole on the synchronized acknowledge, into its copy or into the read data of an access in that cycle, so its bits come from one core cycle."
 
 [[crossing]]
 scheme = "qualified"
