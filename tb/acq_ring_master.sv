@@ -110,6 +110,12 @@ module acq_ring_master (
     call(OP_SINGLE);
   endtask
 
+  // Data and status byte of frame index of the last plan, as they came back.
+  task automatic frame_reply(int index, output logic [31:0] data, output logic [7:0] status);
+    data = echo_data(index);
+    status = echo_status(index);
+  endtask
+
   task automatic read_expect(logic [7:0] address, int kind, output logic [31:0] data);
     call_write = 1'b0;
     call_address = address;

@@ -38,14 +38,15 @@ module acq_tb;
   end
 
   // RESETS
-  // Asserted from time 0, except in the power-up run, which starts with every reset released. The cold
+  // Asserted from time 0, except in the power-up runs, which start with every reset released. The cold
   // start releases them at time 0 and asserts them 0.1 ns later, so that every reset synchronizer clears
   // before the first clock edge, as at a power-on reset.
   bit   power_up = $test$plusargs("test=power_up");
   bit   cold_start = $test$plusargs("test=cold_start");
-  logic core_rst_n = power_up | cold_start;
-  logic fe_rst_n = power_up | cold_start;
-  logic ring_rst_n = power_up | cold_start;
+  bit   idle_power_up = $test$plusargs("test=idle_power_up");
+  logic core_rst_n = power_up | cold_start | idle_power_up;
+  logic fe_rst_n = power_up | cold_start | idle_power_up;
+  logic ring_rst_n = power_up | cold_start | idle_power_up;
   bit   armed = 1'b0;
 
   // DESIGN
@@ -1336,6 +1337,131 @@ module acq_tb;
     readout_run("small", 1, plan_pairs(plan));
   endtask
 
+  // TESTS STATUS_RESET AND IDLE_POWER_UP
+  // STATUS after core resets that start and end while core_clk is stopped, during snapshots of a valid
+  // capture, and from power-up with core_clk idle until each reset has been applied. core_clk restarts
+  // against STATUS reads in back-to-back frames, at a range of offsets over one frame, and every read that
+  // the node serves must show the core's state after the reset, which here is idle with no valid capture.
+  // A copy that the core makes just before its clock stops is served only where core_clk stops in one
+  // core cycle of each STATUS request, so a second sweep stops it at half-nanosecond steps over three
+  // ring cycles, with command_rejected (a map readout before any snapshot) as the state before the reset.
+  localparam int STATUS_FRAMES = 12;
+  localparam int STATUS_OFFSETS = 3;
+  localparam int STATUS_PHASES = 60;
+
+  task automatic status_from_restart(string what, real offset);
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          served;
+    int          first_served;
+    served = 0;
+    first_served = -1;
+    ring.plan_clear();
+    for (int frame = 0; frame < STATUS_FRAMES; frame++)
+      ring.plan_access(1'b0, REG_STATUS, 32'd0);
+    fork
+      ring.plan_run();
+      begin
+        wait (ring.edge_count == 0);
+        #(offset) core_clk_enable = 1'b1;
+      end
+    join
+    for (int frame = 0; frame < STATUS_FRAMES; frame++) begin
+      ring.frame_reply(frame, data, status);
+      if (status === 8'h01) begin
+        served++;
+        if (first_served < 0)
+          first_served = frame;
+        if (data !== 32'd0)
+          fail($sformatf("%s: frame %0d served STATUS %08h, expected 00000000", what, frame, data));
+      end else if (status !== 8'h02 || data !== 32'd0) begin
+        fail($sformatf("%s: frame %0d status byte %02h, data %08h", what, frame, status, data));
+      end else if (first_served >= 0) begin
+        fail($sformatf("%s: frame %0d refused after frame %0d was served", what, frame, first_served));
+      end
+    end
+    if (served == 0)
+      fail($sformatf("%s: all %0d reads refused", what, STATUS_FRAMES));
+    $display("[%0t] %s: frames %0d to %0d of %0d served", $realtime, what, first_served,
+             STATUS_FRAMES - 1, STATUS_FRAMES);
+  endtask
+
+  task automatic test_idle_power_up();
+    logic [31:0] id;
+    real         restart;
+    if (!$value$plusargs("restart_ns=%f", restart))
+      restart = 5.4;
+    core_clk_enable = 1'b0;
+    sink.ready_mode = READY_LOW;
+    ring_cycles(4);
+    ring_rst_n = 1'b0;
+    ring_cycles(4);
+    #3.0 ring_rst_n = 1'b1;
+    ring_cycles(4);
+    #1.1 fe_rst_n = 1'b0;
+    repeat (4) @(posedge fe_clk);
+    #2.1 fe_rst_n = 1'b1;
+    repeat (4) @(posedge fe_clk);
+    #0.3 core_rst_n = 1'b0;
+    ring_cycles(4);
+    #1.3 core_rst_n = 1'b1;
+    ring_cycles(8);
+    armed = 1'b1;
+    status_from_restart("from power-up", restart);
+    sink.ready_mode = READY_HIGH;
+    ring.read_reg(REG_ID, id);
+    taps = int'(id[7:0]);
+    if (id !== 32'h4D41_0100 + taps || !(taps inside {24, 28, 32}))
+      fail($sformatf("ID reads %08h after power-up", id));
+    clear_error();
+    prepare("small");
+    snapshot_run("small", 1, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_status_reset();
+    logic [31:0] status;
+    real         offset;
+    start_bench();
+    load_descriptors("small", 1'b0);
+    write_config("small");
+    for (int step = 0; step < STATUS_OFFSETS; step++) begin
+      offset = 0.3 + step * 9.0 * RING_PERIOD / STATUS_OFFSETS + step * 2.9;
+      capture_begin("small");
+      capture_end();
+      sink.ready_mode = READY_LOW;
+      ring.write_reg(REG_CONTROL, COMMAND_SNAPSHOT);
+      ring.wait_status(32'h1 << SNAPSHOT_BUSY, 32'h1 << SNAPSHOT_BUSY, 20, "snapshot start", status);
+      check_bits("STATUS in the snapshot", status, 32'hFF, (32'h1 << CAPTURE_VALID) | (32'h1 << SNAPSHOT_BUSY));
+      core_cycles(40);
+      core_clk_enable = 1'b0;
+      #3.0 core_rst_n = 1'b0;
+      ring_cycles(6);
+      #1.7 core_rst_n = 1'b1;
+      ring_cycles(4);
+      sink.clear();
+      status_from_restart($sformatf("core reset in a snapshot, core_clk restarted %0.1f ns into the reads", offset),
+                          offset);
+      sink.ready_mode = READY_HIGH;
+      clear_error();
+    end
+
+    for (int step = 0; step < STATUS_PHASES; step++) begin
+      offset = 0.3 + (step * 7.3) - 90.0 * $floor(step * 7.3 / 90.0);
+      ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+      ring.wait_status(32'h1 << COMMAND_REJECTED, 32'h1 << COMMAND_REJECTED, 5, "readout rejected", status);
+      check_bits("STATUS after the rejected readout", status, 32'hFF, 32'h1 << COMMAND_REJECTED);
+      @(posedge ring_clk);
+      #(0.2 + step * 0.5) core_clk_enable = 1'b0;
+      #2.0 core_rst_n = 1'b0;
+      ring_cycles(4);
+      #1.7 core_rst_n = 1'b1;
+      ring_cycles(3);
+      status_from_restart($sformatf("core reset with command_rejected, core_clk stopped %0.1f ns after a ring edge and restarted %0.1f ns into the reads",
+                                    0.2 + step * 0.5, offset), offset);
+      clear_error();
+    end
+  endtask
+
   // MAIN
   real watchdog_ns = 1.0e6;
 
@@ -1350,12 +1476,13 @@ module acq_tb;
       fe_period = FE_PERIOD_REAL;
       watchdog_ns = 2.2e6;
     end
-    if (test_name == "core_reset")
+    if (test_name == "core_reset" || test_name == "status_reset")
       watchdog_ns = 2.0e6;
     $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
                             "ring_reset", "commands", "capture_start", "ring_cut",
-                            "ring_timing", "reset_sweep", "power_up", "cold_start"})) begin
+                            "ring_timing", "reset_sweep", "power_up", "cold_start", "status_reset",
+                            "idle_power_up"})) begin
       fail($sformatf("no test named '%s'", test_name));
       finish_bench();
     end
@@ -1472,6 +1599,22 @@ module acq_tb;
     #0.1;
     if (test_name == "cold_start") begin
       test_cold_start();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "status_reset") begin
+      test_status_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "idle_power_up") begin
+      test_idle_power_up();
       finish_bench();
     end
   end
