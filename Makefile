@@ -224,7 +224,8 @@ ring-figures:
 	mkdir -p $(REPORTS)
 	$(SIMULATE) --top ring_figures_tb rtl/acq_sync.sv rtl/acq_reset_sync.sv rtl/acq_ring_node.sv \
 	  tests/ring_figures/ring_figures_tb.sv > $(REPORTS)/ring_figures.log 2>&1 || { tail $(REPORTS)/ring_figures.log; exit 1; }
-	@grep '^FIGURE' $(REPORTS)/ring_figures.log
+	@grep -e '^FIGURE' -e '^CHECK' $(REPORTS)/ring_figures.log
+	@grep -qx 'CHECK PASS' $(REPORTS)/ring_figures.log
 
 # ROUTING CONGESTION
 # Usage against capacity of every gcell in the centre column, from the global route that the route stage keeps,

@@ -7,9 +7,16 @@ module ring_figures_tb;
   logic ring_clk = 1'b0;
   logic core_clk = 1'b0;
 
+  // core_clk stops low while core_clk_enable is low.
+  bit core_clk_enable = 1'b1;
+
   initial begin
     #0.25;
-    forever #0.5 core_clk = !core_clk;
+    forever begin
+      #0.5;
+      if (core_clk_enable || core_clk)
+        core_clk = !core_clk;
+    end
   end
 
   initial begin
@@ -62,6 +69,27 @@ module ring_figures_tb;
   int ring_edge = 0;
 
   always @(posedge ring_clk) ring_edge++;
+
+  // STATUS WORD CHECK
+  // The node takes the core's copy only after it has held for a whole ring_clk period, so that no bit of it can
+  // change within a flop's setup or hold time of the take. A zero-delay run shows the order of the events.
+  realtime hold_change = -1.0e9;
+  int      takes = 0;
+  int      early_takes = 0;
+
+  always @(dut.status_hold_q)
+    hold_change = $realtime;
+
+  always @(posedge ring_clk) begin
+    if (dut.status_take === 1'b1) begin
+      takes++;
+      if ($realtime - hold_change < RING_PERIOD) begin
+        early_takes++;
+        $display("ERROR STATUS copy taken %0.2f ns after it changed, at %0.2f ns", $realtime - hold_change,
+                 $realtime);
+      end
+    end
+  end
 
   // FRAMES
   task automatic send_write(logic [7:0] address, logic [31:0] data);
@@ -156,6 +184,50 @@ module ring_figures_tb;
       $display("FIGURE core_reset %0.1f ns: seen within %0.1f ns of the fall, end seen within %0.1f ns of the rise (%0.1f of the fall)",
                widths[width], seen_max, end_rise_max, end_fall_max);
     end
+
+    // Ring resets, from ring_rst_n rising to the first cycle in which the node serves STATUS again
+    foreach (widths[width]) begin
+      realtime served_max;
+      served_max = 0.0;
+      for (int offset = 0; offset < 20; offset++) begin
+        realtime rise_time;
+        repeat (20) @(posedge ring_clk);
+        #(offset * 0.5 + 0.03);
+        ring_rst_n = 1'b0;
+        #(widths[width]);
+        ring_rst_n = 1'b1;
+        rise_time = $realtime;
+        wait (!dut.status_valid_q);
+        wait (dut.status_valid_q);
+        if ($realtime - rise_time > served_max) served_max = $realtime - rise_time;
+      end
+      $display("FIGURE ring_reset %0.1f ns: STATUS served again within %0.1f ns of the rise", widths[width], served_max);
+    end
+
+    // Ring resets while core_clk is stopped in the cycle after the core has seen a STATUS request and before it
+    // answers, with core_clk restarted at half-nanosecond steps from the release of the reset. The status byte
+    // changes while core_clk is stopped, so that the core's answer changes the copy.
+    for (int step = 0; step < 80; step++) begin
+      bit owed;
+      repeat (20) @(posedge ring_clk);
+      owed = 1'b0;
+      while (!owed) begin
+        @(posedge core_clk);
+        #0.05 owed = dut.status_req_sync !== dut.status_ack_q;
+      end
+      core_clk_enable = 1'b0;
+      #1.0 status = status + 8'h01;
+      #1.0 ring_rst_n = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      #1.1 ring_rst_n = 1'b1;
+      #(step * 0.5) core_clk_enable = 1'b1;
+    end
+    repeat (20) @(posedge ring_clk);
+    $display("CHECK status_take: %0d takes, %0d within a ring_clk period of a change of the copy", takes, early_takes);
+    if (early_takes != 0)
+      $display("CHECK FAIL");
+    else
+      $display("CHECK PASS");
     $finish;
   end
 
