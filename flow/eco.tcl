@@ -45,9 +45,9 @@ extract
 slacks "frozen, updated kit"
 
 # STARTING STATE
-# Masters and places of every instance, to find what the ECO changed.
+# Masters, places and orientations of every instance, to find what the ECO changed.
 foreach inst [$block getInsts] {
-  set start([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set start([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set banned {}
 foreach name [split [string trim [read [open $::env(KIT_DIR)/banned.txt]]] "\n"] {
@@ -123,14 +123,16 @@ repair_timing -hold -hold_margin 20
 slacks "after repair"
 
 # LEGALIZATION
-# Repair shifts a neighbour aside where it widens a cell, and once took a clock buffer 0.054 um off the frozen
-# tree. Every cell that drives a clock net goes back to its frozen place, and only new, resized and shifted cells
-# are legalized, beside their place.
+# Repair shifts a neighbour aside where it widens a cell, and has taken clock buffers off the frozen tree, by
+# 0.054 um and by a row, where the cell takes the other row's orientation. Every cell that drives a clock net goes
+# back to its frozen place and orientation, and only new, resized and shifted cells are legalized, beside their
+# place.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {[$iterm isOutputSignal] && [info exists start($name)]} {
+      [$iterm getInst] setOrient [lindex $start($name) 3]
       [$iterm getInst] setLocation {*}[lrange $start($name) 1 2]
     }
   }
