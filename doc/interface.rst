@@ -252,7 +252,7 @@ command handshake is pending or that a descriptor access is pending.
    * - 0x02
      - ``STATUS``
      - R
-     - when busy
+     - when busy, and after a ring reset until the node has a new copy
      - core status, see below
    * - 0x03
      - ``ERROR``
@@ -326,7 +326,15 @@ the ring domain.
 
 ``STATUS`` holds the core's state. The core copies the whole byte in one
 cycle and the node takes the copy over a request and acknowledge, so a read
-shows a state that the core had, up to seven ``ring_clk`` cycles old.
+shows a state that the core had, up to seven ``ring_clk`` cycles old. After a
+core reset the core answers only from its third ``core_clk`` edge out of reset,
+when the byte shows the reset, and the node has such a copy before it sees the
+end of the reset. So every read that the node serves after it sees the end
+shows the core's state after the reset, or a later one. After a ring reset the
+node takes a copy only once the core has seen that reset, and only as the answer
+to a request made after it. It refuses ``STATUS`` until then, up to eleven
+``ring_clk`` cycles after ``ring_rst_n`` rises, or longer while ``core_clk``
+is stopped.
 
 The node sees the assertion of a core reset up to three ``ring_clk`` cycles
 after ``core_rst_n`` falls, and its end up to four cycles after ``core_rst_n``
@@ -791,7 +799,8 @@ other two running.
      - The ring node stops forwarding and decoding, ``ring_out_frame`` is low
        from the second ``ring_clk`` edge on,
        its registers return to their reset values and a pending command or
-       descriptor access is dropped. A capture or snapshot that the core is
+       descriptor access is dropped. ``STATUS`` is refused until the node has
+       a new copy (see `Register map`_). A capture or snapshot that the core is
        running goes on. ``ring_out_data`` is undefined while the reset holds
        ``ring_out_frame`` low.
 
@@ -865,7 +874,7 @@ The following also hold a gate open:
 
 A snapshot runs from the edge that takes its command to the edge that ends the
 time search's done cycle. This is the core's own ``snapshot_busy``, which
-``STATUS`` shows through its synchronizer. A map readout runs from the edge that
+``STATUS`` shows (see `Register map`_). A map readout runs from the edge that
 takes its command to the edge at which the result merge takes its last beat
 (``readout_busy``). So in functional operation the lanes and generators are
 closed while the core is idle or only capturing, the generators are closed

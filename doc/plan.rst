@@ -142,9 +142,12 @@ Each domain's reset state reaches the other two through ``acq_sync``:
 - Every core reset also reaches the ring side through a four-phase handshake of
   its own. The reset sets a flag in the core domain, which raises
   ``core_down_q`` once the ring side's echo of the last one has fallen.
-  ``core_down_q`` falls when the echo has risen, the core is out of reset and no
-  descriptor answer is outstanding, so the ring side sees every reset, however
-  short.
+  ``core_down_q`` falls when the echo has risen, the core is out of reset, no
+  descriptor answer is outstanding and the core answered a ``STATUS`` request
+  at least two edges before, so the ring side sees every reset, however
+  short. From the cycle in which it sees the core in reset until it sees
+  ``core_down_q`` fall, the ring side holds ``core_reset_q`` and stays busy,
+  also where it sees the reset released before it sees ``core_down_q``.
 - The core side takes a request only after it has seen it low once
   ``core_down_q`` has fallen, and the ring side closes its open handshakes when
   it sees ``core_down_q`` fall: it drops a command and aborts a descriptor access that
@@ -152,8 +155,23 @@ Each domain's reset state reaches the other two through ``acq_sync``:
   ``core_down_q`` high is held until then. Both sides therefore agree on the
   outcome of every request. The capture word's core side takes a request only
   after it has seen it low since its reset, in the same way.
-- The ring reset state needs no crossing: the ring side's request lines drop
-  with its reset, and the core side then ends its half of the handshake.
+- The ``STATUS`` transfer restarts cleanly after a reset of either side. The
+  core answers a request only from the third ``core_clk`` edge after its reset
+  ends, when the status byte shows the reset, so the answer that lets
+  ``core_down_q`` fall carries the state after the reset. The acknowledge
+  leaves two edges before ``core_down_q`` falls, more than the 1.0 ns bound on
+  each crossing path, so the ring side takes the copy no later than it sees
+  the fall. A read in the cycle that takes a copy returns that copy.
+- A ring reset raises ``ring_down_q``, which the core sees through a
+  synchronizer. While it sees it, the core holds the ``STATUS`` acknowledge
+  low and answers nothing, and two edges later it raises an echo. The ring
+  side starts the transfer again once the echo is seen, with its request low,
+  and takes the first answer after the reset only as the answer to a request
+  made after it. ``STATUS`` is refused until then. An echo still high from the
+  last ring reset merges the two, as for the core reset.
+- For the command and descriptor handshakes the ring reset needs no crossing:
+  the ring side's request lines drop with its reset, and the core side then
+  ends its half of the handshake.
 
 Crossings
 ~~~~~~~~~
@@ -194,6 +212,10 @@ Crossings
      - ring_clk
      - core in reset (level), core reset seen (``core_down_q``)
      - synchronizers, and a four-phase echo for ``core_down_q``
+   * - ring_clk
+     - core_clk
+     - ring reset seen (``ring_down_q``)
+     - synchronizer, and an echo that ends it
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 1.0 ns, and the registers of each crossing are placed next to each other.

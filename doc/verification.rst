@@ -178,6 +178,24 @@ timing test after the ring cut test in ``test=ring_cut``. Every run has a watchd
        ``scan_en`` is high for 40 cycles with the core idle and for 40 more
        in the first pass of a snapshot, which a core reset then ends
 
+   * - ``test=status_reset``
+     - core resets asserted and released while ``core_clk`` is stopped, with
+       ``STATUS`` read in twelve back-to-back frames from the restart of
+       ``core_clk``. Every read that the node serves must show 0x00, the
+       state after the reset, and once one is served no later one may be
+       refused. First in three snapshots of a valid capture (``STATUS``
+       0x06), with ``core_clk`` restarted at offsets over one frame. Then 60
+       times with ``command_rejected`` set (0x40), with ``core_clk`` stopped
+       at half-nanosecond steps over three ring cycles after a ring edge, so
+       that it stops once in the core cycle between a ``STATUS`` request and
+       its answer, and restarted 7.3 ns further into the reads each time
+   * - ``test=idle_power_up``, with ``+verilator+rand+reset+2 +verilator+seed+7``
+     - every register and latch starts from a random value with the resets
+       released and ``core_clk`` idle. The ring, front-end and core resets
+       are applied alone with ``core_clk`` still idle, which then starts
+       5.4 ns into twelve back-to-back ``STATUS`` reads: every read served
+       must show 0x00. Then ``small`` bit for bit
+
 The power-up run is fixed to seed 7. It gives a power-up state in which the
 time search's gate is closed (``run_q`` and ``done_q`` clear) while its
 candidate sweep (``issue_q``) is set. Only from such a state can a reset that
@@ -220,6 +238,22 @@ qualified crossing. The bit-by-bit synchronizers of release 1.3 fail that check
 with eight unlisted crossings (run H1). ``make ring-figures`` runs the ring node
 alone and prints the figures that *Interface specification*, Register map,
 gives for the node's handshakes.
+
+On the ring node of release 1.4, ``test=status_reset`` fails at two of the 60
+stop points, where the node serves the copy made before the reset (0x40), and
+``test=idle_power_up`` serves the power-up copy (0xb7 from seed 7); in the
+four-state simulator that node stays unknown from this power-up. The
+snapshot offsets pass there, since ``core_clk`` does not stop in the one core
+cycle that exposes the fault (run H2). A ring reset while ``core_clk`` is
+stopped between a request and its answer cannot be seen at the ports in a
+zero-delay simulation, since a word taken in the core cycle that writes it
+still arrives whole there. ``make ring-figures`` therefore stops ``core_clk``
+80 times in that cycle, resets the ring and restarts ``core_clk`` at
+half-nanosecond steps, and fails if the node takes the copy less than a
+``ring_clk`` period after it last changed. Release 1.4's node fails it with
+ten such takes, down to 0.65 ns after the change, and the repaired node
+passes (run H2). The sign-off command's ``crossings`` check judges the
+structure only, which is the same before and after the repair.
 
 Coverage of the design review
 -----------------------------
