@@ -51,13 +51,11 @@
       "+test=backpressure",
       "+test=fe_reset",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=commands",
       "+test=capture_start",
       "+test=ring_cut",
       "+test=power_up +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cold_start +verilator+rand+reset+2 +verilator+seed+96",
-      "+test=status_reset",
       "+test=idle_power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

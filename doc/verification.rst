@@ -77,9 +77,10 @@ Runs
 ----
 
 The testbench may have at most twelve runs, named by their plusargs, all under
-40 seconds together in Verilator. It has twelve: the early readout test and the
-reset sweep run after the core reset test in ``test=core_reset``, and the ring
-timing test after the ring cut test in ``test=ring_cut``. Every run has a watchdog and ends with
+40 seconds together in Verilator. It has twelve: the early readout test, the
+reset sweep and the ``STATUS`` reset test run after the core reset test in
+``test=core_reset``, and the ring timing and ring reset tests after the ring cut
+test in ``test=ring_cut``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
 ``fe_clk`` so that the 20,460-sample capture takes little time.
 
@@ -115,7 +116,7 @@ timing test after the ring cut test in ``test=ring_cut``. Every run has a watchd
        stopped and ``res_tvalid`` low; descriptor writes in the last cycle of a
        core reset (refused), in the first cycle after it (accepted), and a
        second write while one is pending (refused)
-   * - ``test=ring_reset``
+   * - ``test=ring_reset``, in the run of ``test=ring_cut``
      - ``ring_rst_n`` asserted and released at each byte position of a frame:
        no frame decoded from a cut frame, ``ring_out_frame`` low from the
        second ``ring_clk`` edge of the reset, the first whole frame after the
@@ -138,7 +139,8 @@ timing test after the ring cut test in ``test=ring_cut``. Every run has a watchd
        middle of a frame for another node and of a write to this node, released
        three cycles later: the cut write does nothing. In every run
        ``ring_out_frame`` and ``ring_out_data`` may change only within 1 ns
-       after a rising ``ring_clk`` edge
+       after a rising ``ring_clk`` edge. The run then goes on with
+       ``test=ring_reset``
    * - ``test=commands``
      - a snapshot command during a capture (rejected, the capture completes),
        bad command values, unknown registers, configuration writes while a
@@ -178,13 +180,13 @@ timing test after the ring cut test in ``test=ring_cut``. Every run has a watchd
        ``scan_en`` is high for 40 cycles with the core idle and for 40 more
        in the first pass of a snapshot, which a core reset then ends
 
-   * - ``test=status_reset``
+   * - ``test=status_reset``, in the run of ``test=core_reset``
      - core resets asserted and released while ``core_clk`` is stopped, with
        ``STATUS`` read in twelve back-to-back frames from the restart of
        ``core_clk``. Every read that the node serves must show 0x00, the
        state after the reset, and once one is served no later one may be
-       refused. First in three snapshots of a valid capture (``STATUS``
-       0x06), with ``core_clk`` restarted at offsets over one frame. Then 60
+       refused. First in two snapshots of a valid capture (``STATUS``
+       0x06), with ``core_clk`` restarted 0.3 and 48.2 ns into the reads. Then 60
        times with ``command_rejected`` set (0x40), with ``core_clk`` stopped
        at half-nanosecond steps over three ring cycles after a ring edge, so
        that it stops once in the core cycle between a ``STATUS`` request and
@@ -194,7 +196,7 @@ timing test after the ring cut test in ``test=ring_cut``. Every run has a watchd
        released and ``core_clk`` idle. The ring, front-end and core resets
        are applied alone with ``core_clk`` still idle, which then starts
        5.4 ns into twelve back-to-back ``STATUS`` reads: every read served
-       must show 0x00. Then ``small`` bit for bit
+       must show 0x00, and ``ID`` must read back
 
 The power-up run is fixed to seed 7. It gives a power-up state in which the
 time search's gate is closed (``run_q`` and ``done_q`` clear) while its

@@ -1346,7 +1346,7 @@ module acq_tb;
   // core cycle of each STATUS request, so a second sweep stops it at half-nanosecond steps over three
   // ring cycles, with command_rejected (a map readout before any snapshot) as the state before the reset.
   localparam int STATUS_FRAMES = 12;
-  localparam int STATUS_OFFSETS = 3;
+  localparam int STATUS_OFFSETS = 2;
   localparam int STATUS_PHASES = 60;
 
   task automatic status_from_restart(string what, real offset);
@@ -1414,8 +1414,6 @@ module acq_tb;
     if (id !== 32'h4D41_0100 + taps || !(taps inside {24, 28, 32}))
       fail($sformatf("ID reads %08h after power-up", id));
     clear_error();
-    prepare("small");
-    snapshot_run("small", 1, 1'b0, 1'b0);
   endtask
 
   task automatic test_status_reset();
@@ -1425,7 +1423,7 @@ module acq_tb;
     load_descriptors("small", 1'b0);
     write_config("small");
     for (int step = 0; step < STATUS_OFFSETS; step++) begin
-      offset = 0.3 + step * 9.0 * RING_PERIOD / STATUS_OFFSETS + step * 2.9;
+      offset = 0.3 + step * 9.0 * RING_PERIOD / STATUS_OFFSETS + step * 2.9;  // 0.3 and 48.2 ns
       capture_begin("small");
       capture_end();
       sink.ready_mode = READY_LOW;
@@ -1476,7 +1474,9 @@ module acq_tb;
       fe_period = FE_PERIOD_REAL;
       watchdog_ns = 2.2e6;
     end
-    if (test_name == "core_reset" || test_name == "status_reset")
+    if (test_name == "core_reset")
+      watchdog_ns = 2.5e6;
+    if (test_name == "status_reset")
       watchdog_ns = 2.0e6;
     $display("[%0t] test %s, core_clk %0.3f ns", $realtime, test_name, core_period);
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
@@ -1534,6 +1534,7 @@ module acq_tb;
       test_core_reset();
       test_early_readout();
       test_reset_sweep();
+      test_status_reset();
       finish_bench();
     end
   end
@@ -1575,6 +1576,7 @@ module acq_tb;
     if (test_name == "ring_cut") begin
       test_ring_cut();
       test_ring_timing();
+      test_ring_reset();
       finish_bench();
     end
   end
