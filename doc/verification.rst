@@ -165,14 +165,14 @@ test in ``test=ring_cut``. Every run has a watchdog and ends with
        ``STATUS`` exactly, no beat on ``res_*``, ``DESC_STATUS`` done or
        aborted within a bounded wait, and the word and ``DESC_DATA`` as that
        outcome says. After every reset the core must be idle
-   * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+7``
+   * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+13``
      - every register and latch starts from a random value with the resets
        released. The ring, front-end and core resets are then applied alone,
        in that order, because the core acts on what the other two domains hand
        it. After each, the control outputs of the domains reset so far must
        not be unknown for 40 cycles, and no beat may appear before the first
        command. Then ``small`` bit for bit
-   * - ``test=cold_start``, with ``+verilator+rand+reset+2 +verilator+seed+96``
+   * - ``test=cold_start``, with ``+verilator+rand+reset+2 +verilator+seed+13``
      - every register and latch starts from a random value, and all three
        resets fall 0.1 ns later, before the first clock edge. Then ``small``
        and its map readout bit for bit, with no beat before the first
@@ -198,10 +198,11 @@ test in ``test=ring_cut``. Every run has a watchdog and ends with
        5.4 ns into twelve back-to-back ``STATUS`` reads: every read served
        must show 0x00, and ``ID`` must read back
 
-The power-up run is fixed to seed 7. It gives a power-up state in which the
-time search's gate is closed (``run_q`` and ``done_q`` clear) while its
-candidate sweep (``issue_q``) is set. Only from such a state can a reset that
-fails to open the gate be seen at the ports, as a wrong time search packet.
+The power-up run is fixed to seed 13. It gives a power-up state from which a
+reset that fails to open the time search's gate is seen at the ports, as a
+wrong time search packet. Only a state in which the gate is closed (``run_q``
+and ``done_q`` clear) while the candidate sweep (``issue_q``) is set shows
+that fault.
 Most seeds clear the time search before the core reset, because its reset
 synchronizer powers up asserted in a cycle where the gate happens to be open,
 or the search starts by itself while the core runs before its reset.
@@ -213,17 +214,19 @@ The cold start looks for the same fault from a power-up with every reset
 asserted before the first edge, so that no unit runs before its reset. The
 fault shows when the search powers up with ``run_q``, ``done_q``, the entry
 write and the start all clear, and a control flop set, which about one seed
-in twenty gives. Seed 96 gives it, so the fault is caught by two runs with
-different starts.
+in twenty gives. Seed 13 gives it there too, so the fault is caught by two
+runs with different starts.
 
 A seed is tied to the names and order of the registers, so any change of the
 RTL can move it, and it must then be looked for again. The repaired ring node
-of release 1.4 moved seeds 44 and 1012 of release 1.3, with which the fault
-survived the command's draw in run R6. Of seeds 1 to 600, 55 expose it in
-``test=power_up`` and 31 in ``test=cold_start`` in the netlist on which the
-command simulates its mutants, and we took the first of each that shows it as
-a wrong time search packet. With them every other mutant of R6's draw is still
-caught, and the unchanged design passes (*Runs*, R6). A
+of release 1.4 moved seeds 44 and 1012 of release 1.3, and the ``STATUS``
+repair of release 1.5 moved release 1.4's seeds 7 and 96. Each time the fault
+survived the command's draw (runs R6 and H2). Of seeds 1 to 600 in the
+command's mutant bench of release 1.5, 51 expose it in ``test=power_up`` and
+28 in ``test=cold_start``, 30 and 15 of them as a wrong time search packet,
+and we took the first of each that does so, 13 in both. With them every other
+mutant that H2's draw caught in those two runs is still caught, and the
+unchanged design passes both (*Runs*, H2). A
 reset synchronizer that releases one edge early (M5's survivor 15) changes no
 port in any run. Its lane is idle at that edge, and the one edge that its
 flops miss loads none that is used before the lane next starts, so only the
