@@ -481,6 +481,21 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,569
      - 13,347 / 13,592
      - `r7_release.rst`_
+   * - H2
+     - working tree on ``f3cf308`` with the changes of ``58722fe`` to
+       ``7500050``
+     - 24
+     - ``STATUS`` across resets repaired; new tests and the ring figures'
+       check on release 1.4's node and the repaired one; ``make final eco``
+       and sign-off of both levels; seeds for mutant 27
+     - +63.7 / +22.9
+     - 0
+     - +14.9 / +19.5
+     - 0 (no edge over the derated capacity at ``acq``)
+     - 0
+     - 75,702
+     - 13,367 / 13,764
+     - `h2_status_reset.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -516,3 +531,4 @@ free tracks is not overflow.
 .. _h1_reset_handshake.rst: h1_reset_handshake.rst
 .. _r6_release.rst: r6_release.rst
 .. _r7_release.rst: r7_release.rst
+.. _h2_status_reset.rst: h2_status_reset.rst
