@@ -446,8 +446,8 @@ For release 1.1 the freeze was lifted for the clock gates of *Power and clock
 gating* and for a comment that the review found wrong (DR-26). It was renewed
 with release run R2, the first whole sign-off run of the revision's layout, at
 commit ``6908dcc``. The RTL last changed in commit ``2c6eeb0``. The gates took
-the load-enable muxes of the RAM output registers away, so the design now has
-75,765 synthesized cells of 11,082 um2, which fill the kept core to 49.37% at
+the load-enable muxes of the RAM output registers away, so the design then had
+75,765 synthesized cells of 11,082 um2, which filled the kept core to 49.37% at
 the start. The outline stays as frozen for release 1.0, and one row less would
 also hold the netlist at 50%.
 
@@ -460,10 +460,16 @@ the release commit ``e6142f8``.
 For release 1.4 the freeze was lifted for the repair of the ring node's
 crossings (*Clocks and resets*): the outcome of a handshake met by a short core
 reset, and ``STATUS`` passed as one word. The capture word's core side gained
-the same rule for a request left high across a core reset. The design now has
-75,569 synthesized cells, and ``acq`` and ``acq_eco`` are laid out again in the
-kept outline. The freeze is renewed with release run R7 at the release commit
+the same rule for a request left high across a core reset. The design then had
+75,569 synthesized cells, and ``acq`` and ``acq_eco`` were laid out again in the
+kept outline. The freeze was renewed with release run R7 at the release commit
 ``71dace5``.
+
+For release 1.5 the freeze was lifted for the ``STATUS`` transfer across a
+reset of either side (*Clocks and resets*). The design now has 75,702
+synthesized cells by the sign-off command's count, whose 11,088 um2 fill the
+kept core to 49.39% at the start, and ``acq`` and ``acq_eco`` are laid out
+again in the kept outline (run H2).
 
 Cells and area
 --------------
