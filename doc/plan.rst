@@ -469,7 +469,8 @@ For release 1.5 the freeze was lifted for the ``STATUS`` transfer across a
 reset of either side (*Clocks and resets*). The design now has 75,702
 synthesized cells by the sign-off command's count, whose 11,088 um2 fill the
 kept core to 49.39% at the start, and ``acq`` and ``acq_eco`` are laid out
-again in the kept outline (run H2).
+again in the kept outline (run H2). The freeze is renewed with release run R8
+at the release commit ``60535a2``.
 
 Cells and area
 --------------

@@ -496,6 +496,19 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,702
      - 13,367 / 13,764
      - `h2_status_reset.rst`_
+   * - R8
+     - ``60535a2``
+     - 24
+     - release 1.5: ``make signoff --release`` on a clean clone, two levels;
+       both passed, with every own check
+     - +63.7 / +22.9
+     - 0
+     - +14.9 / +19.5
+     - 0 (no edge over the derated capacity at ``acq``)
+     - 0
+     - 75,702
+     - 13,367 / 13,764
+     - `r8_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -532,3 +545,4 @@ free tracks is not overflow.
 .. _r6_release.rst: r6_release.rst
 .. _r7_release.rst: r7_release.rst
 .. _h2_status_reset.rst: h2_status_reset.rst
+.. _r8_release.rst: r8_release.rst
