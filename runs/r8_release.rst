@@ -14,7 +14,6 @@ Both levels passed with the release bars, and their pending lists are empty:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  gatesim      24 of 24 items passed, 3649 s
    PASS  mutants      2 of 2 items passed, 3777 s
            note: survivor 15 (all): rtl/acq_reset_sync.sv:11: g_lane_rst[6].u_lane_rst.release_q is never reset
