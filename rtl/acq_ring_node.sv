@@ -86,6 +86,7 @@ module acq_ring_node #(
   logic       status_copy;
   logic       status_fresh_q;
   logic       status_told_q;
+  logic       ring_since_q;
 
   assign cmd_req_out = cmd_req_q & ring_rst_n;
   assign desc_req_out = desc_req_q & ring_rst_n;
@@ -519,8 +520,9 @@ module acq_ring_node #(
 
   // CORE RESET, CORE SIDE
   // A reset sets down_event_q, which raises core_down_q once the ring side has let the last one fall.
-  // core_down_q falls when the ring side has seen it, with no descriptor answer left outstanding, and two
-  // edges after the core has answered a STATUS request with a copy made since the reset.
+  // core_down_q falls when the ring side has seen it, with no descriptor answer left outstanding, and either
+  // two edges after the core has answered a STATUS request with a copy made since the reset, or once the
+  // core has seen a ring reset since its reset began (ring_since_q), after which the ring side holds no copy.
   // The reset also clears the echo's synchronizer, so core_down_q rises within the reset from any
   // power-up state. An echo still high from the last reset then merges the two.
   logic down_event_q;
@@ -536,7 +538,7 @@ module acq_ring_node #(
 
   always_ff @(posedge core_clk) begin
     core_down_q <= core_down_q ? !(core_rst_n & !down_event_q & down_seen_sync & !desc_ack_q & !desc_wrote_q &
-                                   status_told_q)
+                                   (status_told_q | ring_since_q))
                                : (down_event_q | !core_rst_n) & !down_seen_sync;
   end
 
@@ -666,6 +668,14 @@ module acq_ring_node #(
       ring_seen_q <= ring_down_sync;
       ring_echo_q <= ring_seen_q & ring_down_sync;
     end
+  end
+
+  // ring_since_q is set at each edge from the first edge of a core reset on at which the core sees ring_down_q,
+  // and cleared at an edge of a core reset at which it does not. The ring side had ring_down_q high, so no valid
+  // copy, when the core's synchronizer took it. It takes a copy again only as the answer to a request made
+  // after ring_down_q falls, which the core gives only once it sees the fall, so after the reset began.
+  always_ff @(posedge core_clk) begin
+    ring_since_q <= ring_down_sync | (core_rst_n & ring_since_q);
   end
 
   // STATUS, CORE SIDE
