@@ -1460,6 +1460,61 @@ module acq_tb;
     end
   endtask
 
+  // TEST RING_IN_CORE_RESET
+  // A ring reset inside a core reset, with core_rst_n rising 6, 17 or 30 ring cycles after ring_rst_n, then a
+  // DESC_ADDR read whose byte 2 the node takes five ring cycles after core_rst_n rises, less 0.2 to 9.3 ns.
+  // The node sees the end of a core reset within four ring cycles of the rise (Interface specification,
+  // Register map), so the read is served, with DESC_ADDR at its reset value. At every other point core_clk stops
+  // before the ring reset and runs again two ring cycles after it. STATUS then shows the state after the reset.
+  // The ring reset clears ERROR, so each point starts clean.
+  task automatic test_ring_in_core_reset();
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          gaps [3] = '{6, 17, 30};
+    int          gap;
+    real         early;
+    bit          stop;
+    start_bench();
+    for (int point = 0; point < 24; point++) begin
+      gap = gaps[point % 3];
+      early = 0.2 + 1.3 * (point / 3);
+      stop = point % 2;
+      ring.write_reg(REG_DESC_ADDR, 32'h2A);
+      ring.write_reg(REG_CONTROL, COMMAND_READOUT);
+      ring.wait_status(32'h1 << COMMAND_REJECTED, 32'h1 << COMMAND_REJECTED, 5, "readout rejected", data);
+      ring.plan_clear();
+      // Frame 1 starts at cycle 48: byte 2 is driven at falling edge 50 and taken at the rising edge after it.
+      ring.plan_frame(8'h22, 8'h01, 8'h04, 32'h0403_0201, 8'h05, 8, 40);
+      ring.plan_access(1'b0, REG_DESC_ADDR, 32'd0);
+      @(posedge ring_clk);
+      #1.1 core_rst_n = 1'b0;
+      fork
+        ring.plan_run();
+        begin
+          wait (ring.edge_count == 40 - gap);
+          if (stop)
+            core_clk_enable = 1'b0;
+          #12.0 ring_rst_n = 1'b0;
+          wait (ring.edge_count == 44 - gap);
+          #(15.0 - early) ring_rst_n = 1'b1;
+          if (stop) begin
+            wait (ring.edge_count == 46 - gap);
+            #(15.0 - early) core_clk_enable = 1'b1;
+          end
+          wait (ring.edge_count == 44);
+          #(15.0 - early) core_rst_n = 1'b1;
+        end
+      join
+      ring.frame_reply(1, data, status);
+      if (status !== 8'h01 || data !== 32'd0)
+        fail($sformatf("ring reset %0d ring cycles before the end of a core reset%s: DESC_ADDR read five cycles after the end less %0.1f ns has status byte %02h, data %08h, expected 01, 00000000",
+                       gap, stop ? ", core_clk stopped over it" : "", early, status, data));
+      ring.read_status(data);
+      check_bits("STATUS after a ring reset inside a core reset", data, 32'hFF, 32'd0);
+    end
+    $display("[%0t] ring resets inside core resets: 24 points done", $realtime);
+  endtask
+
   // MAIN
   real watchdog_ns = 1.0e6;
 
@@ -1482,7 +1537,7 @@ module acq_tb;
     if (!(test_name inside {"workload", "passes", "bins", "backpressure", "fe_reset", "core_reset",
                             "ring_reset", "commands", "capture_start", "ring_cut",
                             "ring_timing", "reset_sweep", "power_up", "cold_start", "status_reset",
-                            "idle_power_up"})) begin
+                            "idle_power_up", "ring_in_core_reset"})) begin
       fail($sformatf("no test named '%s'", test_name));
       finish_bench();
     end
@@ -1577,6 +1632,7 @@ module acq_tb;
       test_ring_cut();
       test_ring_timing();
       test_ring_reset();
+      test_ring_in_core_reset();
       finish_bench();
     end
   end
@@ -1617,6 +1673,14 @@ module acq_tb;
     #0.1;
     if (test_name == "idle_power_up") begin
       test_idle_power_up();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "ring_in_core_reset") begin
+      test_ring_in_core_reset();
       finish_bench();
     end
   end
