@@ -107,6 +107,8 @@ module ring_figures_tb;
 
   // FIGURES
   real widths [9] = '{0.6, 1.0, 2.0, 5.0, 12.0, 25.0, 45.0, 80.0, 200.0};
+  int  gaps [5] = '{6, 12, 17, 24, 30};
+  int  late_ends = 0;
 
   initial begin
     int      start_edge;
@@ -185,6 +187,45 @@ module ring_figures_tb;
                widths[width], seen_max, end_rise_max, end_fall_max);
     end
 
+    // Core resets with a ring reset inside, core_rst_n rising 6 to 30 ring cycles after ring_rst_n, from the rise
+    // to the node's busy level and to the first cycle in which it serves STATUS again. In the second pass core_clk
+    // stops before the ring reset and runs again two ring cycles after it.
+    for (int stop = 0; stop < 2; stop++) begin
+      realtime end_max;
+      realtime served_max;
+      end_max = 0.0;
+      served_max = 0.0;
+      foreach (gaps[gap]) begin
+        for (int offset = 0; offset < 20; offset++) begin
+          realtime rise_time;
+          realtime end_time;
+          repeat (20) @(posedge ring_clk);
+          #(offset * 0.5 + 0.03) core_rst_n = 1'b0;
+          repeat (3) @(posedge ring_clk);
+          if (stop)
+            core_clk_enable = 1'b0;
+          #1.1 ring_rst_n = 1'b0;
+          repeat (4) @(posedge ring_clk);
+          #2.0 ring_rst_n = 1'b1;
+          if (stop) begin
+            #(2 * RING_PERIOD) core_clk_enable = 1'b1;
+            #((gaps[gap] - 2) * RING_PERIOD) core_rst_n = 1'b1;
+          end else begin
+            #(gaps[gap] * RING_PERIOD) core_rst_n = 1'b1;
+          end
+          rise_time = $realtime;
+          wait (!dut.busy);
+          end_time = $realtime;
+          wait (dut.status_valid_q);
+          if (end_time - rise_time > end_max) end_max = end_time - rise_time;
+          if ($realtime - rise_time > served_max) served_max = $realtime - rise_time;
+        end
+      end
+      $display("FIGURE core_reset_over_ring_reset%s: end seen within %0.1f ns of the rise, STATUS served within %0.1f ns",
+               stop ? " with core_clk stopped" : "", end_max, served_max);
+      if (end_max > 4 * RING_PERIOD) late_ends++;
+    end
+
     // Ring resets, from ring_rst_n rising to the first cycle in which the node serves STATUS again
     foreach (widths[width]) begin
       realtime served_max;
@@ -224,7 +265,9 @@ module ring_figures_tb;
     end
     repeat (20) @(posedge ring_clk);
     $display("CHECK status_take: %0d takes, %0d within a ring_clk period of a change of the copy", takes, early_takes);
-    if (early_takes != 0)
+    $display("CHECK core_reset_over_ring_reset: %0d of 2 passes see an end later than four ring_clk cycles after the rise",
+             late_ends);
+    if (early_takes != 0 || late_ends != 0)
       $display("CHECK FAIL");
     else
       $display("CHECK PASS");
