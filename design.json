@@ -54,8 +54,8 @@
       "+test=commands",
       "+test=capture_start",
       "+test=ring_cut",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=cold_start +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cold_start +verilator+rand+reset+2 +verilator+seed+97",
       "+test=idle_power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
