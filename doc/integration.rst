@@ -56,7 +56,8 @@ Clocks and resets
   ``ring_out_frame`` low at the second ``ring_clk`` edge after its assertion, so
   a stopped ``ring_clk`` leaves it where it was.
 - After a ring reset the node refuses ``STATUS`` until it has a new copy from
-  the core, up to eleven ``ring_clk`` cycles after ``ring_rst_n`` rises, and
+  the core, up to eleven ``ring_clk`` cycles after ``ring_rst_n`` rises, or up
+  to eight after ``core_rst_n`` rises where the core was in reset then, and
   longer while ``core_clk`` is stopped. The ring master retries a refused read
   as it does while the core is busy (see *Interface specification*, Register
   map).

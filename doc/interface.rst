@@ -329,12 +329,14 @@ cycle and the node takes the copy over a request and acknowledge, so a read
 shows a state that the core had, up to seven ``ring_clk`` cycles old. After a
 core reset the core answers only from its third ``core_clk`` edge out of reset,
 when the byte shows the reset, and the node has such a copy before it sees the
-end of the reset. So every read that the node serves after it sees the end
-shows the core's state after the reset, or a later one. After a ring reset the
-node takes a copy only once the core has seen that reset, and only as the answer
-to a request made after it. It refuses ``STATUS`` until then, up to eleven
-``ring_clk`` cycles after ``ring_rst_n`` rises, or longer while ``core_clk``
-is stopped.
+end of the reset, unless a ring reset since the reset began has left it none.
+So every read that the node serves after it sees the end shows the core's
+state after the reset, or a later one. After a ring reset the node takes a copy
+only once the core has seen that reset, and only as the answer to a request
+made after it. It refuses ``STATUS`` until then, up to eleven ``ring_clk``
+cycles after ``ring_rst_n`` rises, or up to eight cycles after ``core_rst_n``
+rises where the core was in reset then, and longer while ``core_clk`` is
+stopped.
 
 The node sees the assertion of a core reset up to three ``ring_clk`` cycles
 after ``core_rst_n`` falls, and its end up to four cycles after ``core_rst_n``

@@ -143,9 +143,9 @@ Each domain's reset state reaches the other two through ``acq_sync``:
   its own. The reset sets a flag in the core domain, which raises
   ``core_down_q`` once the ring side's echo of the last one has fallen.
   ``core_down_q`` falls when the echo has risen, the core is out of reset, no
-  descriptor answer is outstanding and the core answered a ``STATUS`` request
-  at least two edges before, so the ring side sees every reset, however
-  short. From the cycle in which it sees the core in reset until it sees
+  descriptor answer is outstanding and either the core answered a ``STATUS``
+  request at least two edges before or it has seen a ring reset since its
+  reset began, so the ring side sees every reset, however short. From the cycle in which it sees the core in reset until it sees
   ``core_down_q`` fall, the ring side holds ``core_reset_q`` and stays busy,
   also where it sees the reset released before it sees ``core_down_q``.
 - The core side takes a request only after it has seen it low once
@@ -162,6 +162,13 @@ Each domain's reset state reaches the other two through ``acq_sync``:
   leaves two edges before ``core_down_q`` falls, more than the 1.0 ns bound on
   each crossing path, so the ring side takes the copy no later than it sees
   the fall. A read in the cycle that takes a copy returns that copy.
+- Where the core has seen ``ring_down_q`` (below) at an edge since its reset
+  began, ``ring_since_q`` lets ``core_down_q`` fall without that answer: the
+  ring side had no valid copy when the synchronizer took ``ring_down_q``, and
+  takes one again only as the answer to a request made after ``ring_down_q``
+  falls, which the core gives only once it sees the fall. The end of the core
+  reset is then seen as soon as without a ring reset, and ``STATUS`` is
+  refused until that answer.
 - A ring reset raises ``ring_down_q``, which the core sees through a
   synchronizer. While it sees it, the core holds the ``STATUS`` acknowledge
   low and answers nothing, and two edges later it raises an echo. The ring

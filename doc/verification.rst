@@ -79,8 +79,8 @@ Runs
 The testbench may have at most twelve runs, named by their plusargs, all under
 40 seconds together in Verilator. It has twelve: the early readout test, the
 reset sweep and the ``STATUS`` reset test run after the core reset test in
-``test=core_reset``, and the ring timing and ring reset tests after the ring cut
-test in ``test=ring_cut``. Every run has a watchdog and ends with
+``test=core_reset``, and the ring timing, ring reset and ring-in-core-reset
+tests after the ring cut test in ``test=ring_cut``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Except for ``workload``, runs use a fast
 ``fe_clk`` so that the 20,460-sample capture takes little time.
 
@@ -140,7 +140,14 @@ test in ``test=ring_cut``. Every run has a watchdog and ends with
        three cycles later: the cut write does nothing. In every run
        ``ring_out_frame`` and ``ring_out_data`` may change only within 1 ns
        after a rising ``ring_clk`` edge. The run then goes on with
-       ``test=ring_reset``
+       ``test=ring_reset`` and ``test=ring_in_core_reset``
+   * - ``test=ring_in_core_reset``, in the run of ``test=ring_cut``
+     - a ring reset inside a core reset, with ``core_rst_n`` rising 6, 17 or
+       30 ring cycles after ``ring_rst_n``, at eight phases, and ``core_clk``
+       stopped over the ring reset at every other point: a ``DESC_ADDR`` read
+       whose byte 2 the node takes five ring cycles after the rise, less 0.2
+       to 9.3 ns, must be served with the reset value, and ``STATUS`` then
+       reads 0x00, the state after the reset (24 points)
    * - ``test=commands``
      - a snapshot command during a capture (rejected, the capture completes),
        bad command values, unknown registers, configuration writes while a
@@ -165,14 +172,14 @@ test in ``test=ring_cut``. Every run has a watchdog and ends with
        ``STATUS`` exactly, no beat on ``res_*``, ``DESC_STATUS`` done or
        aborted within a bounded wait, and the word and ``DESC_DATA`` as that
        outcome says. After every reset the core must be idle
-   * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+13``
+   * - ``test=power_up``, with ``+verilator+rand+reset+2 +verilator+seed+7``
      - every register and latch starts from a random value with the resets
        released. The ring, front-end and core resets are then applied alone,
        in that order, because the core acts on what the other two domains hand
        it. After each, the control outputs of the domains reset so far must
        not be unknown for 40 cycles, and no beat may appear before the first
        command. Then ``small`` bit for bit
-   * - ``test=cold_start``, with ``+verilator+rand+reset+2 +verilator+seed+13``
+   * - ``test=cold_start``, with ``+verilator+rand+reset+2 +verilator+seed+97``
      - every register and latch starts from a random value, and all three
        resets fall 0.1 ns later, before the first clock edge. Then ``small``
        and its map readout bit for bit, with no beat before the first
@@ -198,7 +205,7 @@ test in ``test=ring_cut``. Every run has a watchdog and ends with
        5.4 ns into twelve back-to-back ``STATUS`` reads: every read served
        must show 0x00, and ``ID`` must read back
 
-The power-up run is fixed to seed 13. It gives a power-up state from which a
+The power-up run is fixed to seed 7. It gives a power-up state from which a
 reset that fails to open the time search's gate is seen at the ports, as a
 wrong time search packet. Only a state in which the gate is closed (``run_q``
 and ``done_q`` clear) while the candidate sweep (``issue_q``) is set shows
@@ -214,19 +221,17 @@ The cold start looks for the same fault from a power-up with every reset
 asserted before the first edge, so that no unit runs before its reset. The
 fault shows when the search powers up with ``run_q``, ``done_q``, the entry
 write and the start all clear, and a control flop set, which about one seed
-in twenty gives. Seed 13 gives it there too, so the fault is caught by two
-runs with different starts.
+in twenty gives. Seed 97 gives it there, so the fault is caught by two runs
+with different starts.
 
 A seed is tied to the names and order of the registers, so any change of the
-RTL can move it, and it must then be looked for again. The repaired ring node
-of release 1.4 moved seeds 44 and 1012 of release 1.3, and the ``STATUS``
-repair of release 1.5 moved release 1.4's seeds 7 and 96. Each time the fault
-survived the command's draw (runs R6 and H2). Of seeds 1 to 600 in the
-command's mutant bench of release 1.5, 51 expose it in ``test=power_up`` and
-28 in ``test=cold_start``, 30 and 15 of them as a wrong time search packet,
-and we took the first of each that does so, 13 in both. With them every other
-mutant that H2's draw caught in those two runs is still caught, and the
-unchanged design passes both (*Runs*, H2). A
+RTL can move it, and it must then be looked for again (*Runs*, R6, H2 and
+H3). Of seeds 1 to 400 in the command's mutant bench of release 1.6's RTL, 42
+fail with the fault in ``test=power_up`` and 17 in ``test=cold_start``, 20
+and 7 of them with a wrong time search packet. The runs take the first of
+each that does so, 7 and 97. With them every other mutant that H3's draws
+caught in those two runs is still caught, and the unchanged design passes
+both (*Runs*, H3). A
 reset synchronizer that releases one edge early (M5's survivor 15) changes no
 port in any run. Its lane is idle at that edge, and the one edge that its
 flops miss loads none that is used before the lane next starts, so only the
@@ -259,6 +264,13 @@ half-nanosecond steps, and fails if the node takes the copy less than a
 ten such takes, down to 0.65 ns after the change, and the repaired node
 passes (run H2). The sign-off command's ``crossings`` check judges the
 structure only, which is the same before and after the repair.
+
+On the ring node of release 1.5, ``test=ring_in_core_reset`` fails at 9 of
+its 24 points, those up to 2.8 ns short of five cycles, where the node still
+refuses the read as busy, and ``make ring-figures`` sees the end of a core
+reset over a ring reset up to 58 ns after the rise and fails its check, which
+allows four ``ring_clk`` cycles. The repaired node sees it within 18 ns
+(run H3).
 
 Coverage of the design review
 -----------------------------
