@@ -509,6 +509,21 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,702
      - 13,367 / 13,764
      - `r8_release.rst`_
+   * - H3
+     - working tree on ``a32ca2f`` with the changes of ``e49a5c3`` to
+       ``7a5b99a``
+     - 24
+     - end of a core reset seen within four cycles after a ring reset; the new
+       test and the ring figures' check on release 1.5's node and the repaired
+       one; ``make final eco`` and sign-off of both levels; seeds for mutant 27
+     - +60.4 / +22.4
+     - 0
+     - +10.0 / +19.8
+     - 0 (2 edges over the derated capacity at ``acq``)
+     - 0
+     - 75,631
+     - 13,396 / 13,784
+     - `h3_ring_in_core_reset.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -546,3 +561,4 @@ free tracks is not overflow.
 .. _r7_release.rst: r7_release.rst
 .. _h2_status_reset.rst: h2_status_reset.rst
 .. _r8_release.rst: r8_release.rst
+.. _h3_ring_in_core_reset.rst: h3_ring_in_core_reset.rst
