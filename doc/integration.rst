@@ -81,15 +81,15 @@ block's M9 pins needs its own share on top.
 Views
 -----
 
-Release 1.5 hands over the views that ``make views`` builds for two levels:
+Release 1.6 hands over the views that ``make views`` builds for two levels:
 the frozen level ``acq`` and the kit-update ECO ``acq_eco``, both built again
-from the repaired RTL as the next full-mask revision, and signed off in release
-run R8 at commit ``60535a2``. The target first builds
+from the repaired RTL as the next full-mask revision and signed off in the
+release's run (see the README). The target first builds
 the final database of a level where needed (``make final`` or ``make eco``),
 then writes that level's views into ``build/views/acq`` or
 ``build/views/acq_eco``. For a new full-mask set ``acq_eco`` is the level to
 integrate. The views of earlier releases are built the same way from their
-commits: release 1.4 from ``71dace5`` (run R7), 1.3 from ``e6142f8`` (run R5), 1.2 from ``447b6e7`` (run R3),
+commits: release 1.5 from ``60535a2`` (run R8), 1.4 from ``71dace5`` (run R7), 1.3 from ``e6142f8`` (run R5), 1.2 from ``447b6e7`` (run R3),
 1.1 from ``6908dcc`` (run R2) and 1.0 from ``f5aa0e0`` (run R1).
 
 ``acq_meco``, the metal-only fix of the map readout (DR-23) on release 1.2's
@@ -97,7 +97,7 @@ commits: release 1.4 from ``71dace5`` (run R7), 1.3 from ``e6142f8`` (run R5), 1
 views come from ``make views`` at commit ``e6142f8``, where it was signed off
 in release run R5. It is the level to integrate in a chip that keeps release
 1.2's base layers. Its ring node is release 1.2's, so the faults in the node's
-crossings that releases 1.4 and 1.5 repair remain in it.
+crossings that releases 1.4 to 1.6 repair remain in it.
 
 ``acq_meco`` changes only metal. It uses seven spare cells of cluster
 ``mouth1e`` (a scan flop and six gates), cuts two connections of the base and

@@ -473,11 +473,17 @@ kept outline. The freeze was renewed with release run R7 at the release commit
 ``71dace5``.
 
 For release 1.5 the freeze was lifted for the ``STATUS`` transfer across a
-reset of either side (*Clocks and resets*). The design now has 75,702
-synthesized cells by the sign-off command's count, whose 11,088 um2 fill the
-kept core to 49.39% at the start, and ``acq`` and ``acq_eco`` are laid out
-again in the kept outline (run H2). The freeze is renewed with release run R8
-at the release commit ``60535a2``.
+reset of either side (*Clocks and resets*). The design then had 75,702
+synthesized cells, and ``acq`` and ``acq_eco`` were laid out again in the kept
+outline (run H2). The freeze was renewed with release run R8 at the release
+commit ``60535a2``.
+
+For release 1.6 the freeze was lifted for the ring node's view of the end of a
+core reset after a ring reset (``ring_since_q``, *Clocks and resets*). The
+design now has 75,631 synthesized cells by the sign-off command's count, whose
+11,085 um2 fill the kept core to 49.38% at the start, and ``acq`` and
+``acq_eco`` are laid out again in the kept outline (run H3). The freeze is
+renewed with the release's run (see the README).
 
 Cells and area
 --------------

@@ -142,7 +142,7 @@ Layout
      - 6.89%
      - 6.04%
      - 8.14%
-     - 
+     - 7.66%
    * - global-route edges over the derated capacity
      - 0
      - 2 (M6, x 152 um, in the west lanes)
@@ -152,8 +152,9 @@ Layout
 ``SIGNOFF PASS`` at both levels: ``acq`` 29 passed (``frozen``, ``antenna``,
 ``levels``, ``faults`` not applicable, ``record`` renewed), ``acq_eco`` 31
 passed (``frozen`` 6 of 6). ``crossings`` passed with 14 of 14 entries and
-836 excepted endpoints, as in release 1.5. ``make own-checks`` at ``acq``: 6
-passed, 0 failed. The two edges over the derated capacity lie outside the
+836 excepted endpoints, as in release 1.5. ``make own-checks``: 6 passed, 0
+failed at each level, and ``make eco-check`` passed at ``acq_eco`` (run after
+the sign-off, 8 threads). The two edges over the derated capacity lie outside the
 centre column, on five nets from the west lanes to the pass sequencer and
 two others; the router left no violation.
 
@@ -187,8 +188,7 @@ alone.
 Not checked here
 ----------------
 
-- The full sign-off of both levels with the new seeds, the own checks at
-  ``acq_eco`` and ``make eco-check`` are the release run.
+- The full sign-off of both levels with the new seeds is the release run.
 - The order of the acknowledge before ``core_down_q``'s fall and before the
   ring reset's echo still rests on the 1.0 ns bound of each crossing path, as
   in run H2; no simulation shows it.
