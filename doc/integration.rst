@@ -83,8 +83,8 @@ Views
 
 Release 1.6 hands over the views that ``make views`` builds for two levels:
 the frozen level ``acq`` and the kit-update ECO ``acq_eco``, both built again
-from the repaired RTL as the next full-mask revision and signed off in the
-release's run (see the README). The target first builds
+from the repaired RTL as the next full-mask revision and signed off in release
+run R9 at commit ``8100f67``. The target first builds
 the final database of a level where needed (``make final`` or ``make eco``),
 then writes that level's views into ``build/views/acq`` or
 ``build/views/acq_eco``. For a new full-mask set ``acq_eco`` is the level to

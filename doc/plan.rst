@@ -483,7 +483,7 @@ core reset after a ring reset (``ring_since_q``, *Clocks and resets*). The
 design now has 75,631 synthesized cells by the sign-off command's count, whose
 11,085 um2 fill the kept core to 49.38% at the start, and ``acq`` and
 ``acq_eco`` are laid out again in the kept outline (run H3). The freeze is
-renewed with the release's run (see the README).
+renewed with release run R9 at the release commit ``8100f67``.
 
 Cells and area
 --------------

@@ -524,6 +524,19 @@ overflow and DRC count are blank until the stage that gives them has run.
      - 75,631
      - 13,396 / 13,784
      - `h3_ring_in_core_reset.rst`_
+   * - R9
+     - ``8100f67``
+     - 24
+     - release 1.6: ``make signoff --release`` on a clean clone, two levels;
+       both passed, with every own check
+     - +60.4 / +22.4
+     - 0
+     - +10.0 / +19.8
+     - 0 (2 edges over the derated capacity at ``acq``)
+     - 0
+     - 75,631
+     - 13,396 / 13,784
+     - `r9_release.rst`_
 
 Cells and cell area are those of the synthesized netlist, without the 14
 macros (9,217 um2), up to P3. From L3 on the cell area is the routed design's
@@ -562,3 +575,4 @@ free tracks is not overflow.
 .. _h2_status_reset.rst: h2_status_reset.rst
 .. _r8_release.rst: r8_release.rst
 .. _h3_ring_in_core_reset.rst: h3_ring_in_core_reset.rst
+.. _r9_release.rst: r9_release.rst
